@@ -1,0 +1,16 @@
+// Test clock multiplexer at the root of a clock.
+module clk_mux (
+  input  logic clk_function,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0(clk_function),
+    .A1(clk_test),
+    .S(test_mode),
+    .X(clk_out)
+  );
+
+endmodule
