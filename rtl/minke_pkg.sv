@@ -2,7 +2,7 @@
 package minke_pkg;
 
   // SIZES
-  localparam int DS_TAPS = 16;            // differentiator-smoother window, 10 to 20, even
+  localparam int DS_TAPS = 10;            // differentiator-smoother window, 10 to 20, even
   localparam int LANES = 6;
   localparam int SET_BITS = 96;
   localparam int FILTER_BITS = 21;
