@@ -1,0 +1,188 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := ihp-sg13g2
+BLOCKS := twlane minke
+
+# Fixed so that placement and repair repeat from run to run.
+NUM_CORES := 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES)
+results = build/$(1)/results/$(PLATFORM)/$(1)/base
+stamps = build/$(1)/stamps
+
+.PHONY: help
+help:
+	@echo "make BLOCK-STAGE       one stage of twlane or minke: synth floorplan global_place place cts route final abstract"
+	@echo "make BLOCK-report      size and slack at each corner of the last placed, routed or final database"
+	@echo "make check-floorplan   a placed block held to its floorplan and scan targets (BLOCK, CHECK_STAGE)"
+	@echo "make ci                what CI runs"
+	@echo "make signoff           both levels rebuilt from scratch to GDS, then signed off"
+
+# STAGES
+# A stage runs again when the content of its inputs changes, not their dates: the block's config.mk, the
+# files that the stage's flow variables name, the library and block files that those source, and the
+# stamp of the stage before. The stamp holds the hash of all of these and is written only when the stage
+# has finished.
+synth_files := VERILOG_FILES SDC_FILE
+floorplan_files := PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS FOOTPRINT_TCL MAKE_TRACKS \
+                   FASTROUTE_TCL MACRO_PLACEMENT MACRO_PLACEMENT_TCL PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL \
+                   TAPCELL_TCL PRE_PDN_TCL PDN_TCL POST_PDN_TCL
+global_place_files := PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL \
+                      POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+place_files := PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+cts_files := PRE_CTS_TCL POST_CTS_TCL FLOW_SDC
+route_files := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
+               PRE_FILLCELL_TCL POST_FILLCELL_TCL
+final_files := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+abstract_files := FLOW_SDC
+abstract_scripts := flow/lib/abstract.tcl
+
+synth_after :=
+floorplan_after := synth
+global_place_after := floorplan
+place_after := global_place
+cts_after := place
+route_after := cts
+final_after := route
+abstract_after := final
+
+synth_steps := clean_synth synth
+floorplan_steps := do-floorplan
+global_place_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+place_steps := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+cts_steps := do-cts
+route_steps := do-route
+final_steps := do-finish do-gds
+
+synth_output := 1_synth.odb
+floorplan_output := 2_floorplan.odb
+global_place_output := 3_3_place_gp.odb
+place_output := 3_place.odb
+cts_output := 4_cts.odb
+route_output := 5_route.odb
+final_output := 6_final.gds
+abstract_output = $(1)_fast.lib
+
+STAGES := synth floorplan global_place place cts route final abstract
+
+# Library and block files that a hook sources, two levels deep.
+sourced_files = sed -e 's|^FLOW_LIB)|flow/lib|' -e 's|^BLOCK_HOME)|flow/$(1)|' | sort -u
+
+# $(1) block, $(2) stage
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
+	@mkdir -p $(stamps)
+	@files=$$$$($(call orfs,$(1)) $(addprefix print-,$($(2)_files)) | sed 's/^[A-Z_]*://' | tr ' ' '\n' \
+	  | grep . | sort -u); \
+	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.tcl' $$$$files /dev/null | $(sourced_files)); \
+	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.tcl' $$$$files $$$$library /dev/null | $(sourced_files)); \
+	hash=$$$$(cat flow/$(1)/config.mk $$$$files $$$$library $($(2)_scripts) \
+	  $(if $($(2)_after),$(stamps)/$($(2)_after)) | sha256sum | cut -c1-64); \
+	if [ "$$$$hash" = "$$$$(cat $(stamps)/$(2) 2>/dev/null)" ] && [ -e $(results)/$($(2)_output) ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $(stamps)/$(2); \
+	  echo "$(1) $(2): running"; \
+	  start=$$$$(date +%s); \
+	  $(call $(2)_command,$(1)) && echo $$$$hash > $(stamps)/$(2) && \
+	  echo "$(1) $(2): done in $$$$(( $$$$(date +%s) - start )) s"; \
+	fi
+endef
+
+stage_command = $(call orfs,$(1)) $(2)
+synth_command = $(call stage_command,$(1),$(synth_steps))
+floorplan_command = $(call stage_command,$(1),$(floorplan_steps))
+global_place_command = $(call stage_command,$(1),$(global_place_steps))
+place_command = $(call stage_command,$(1),$(place_steps))
+cts_command = $(call stage_command,$(1),$(cts_steps))
+route_command = $(call stage_command,$(1),$(route_steps))
+final_command = $(call stage_command,$(1),$(final_steps))
+
+# Each corner's view is written in a session of its own: with several corners loaded, the fast view
+# would take the slow corner's clock-to-output and hide hold misses at the top.
+abstract_command = for corner in slow typ fast; do \
+                     $(call orfs,$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+                       RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
+                   done
+
+$(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
+
+# The top reads the lane as a hardened block.
+minke-floorplan: twlane-abstract
+
+# CI takes the lane only through global placement, so the top's synthesis reads views of that database,
+# kept apart from the final views.
+PLACED_VIEWS := $(CURDIR)/$(call results,twlane)/placed_views
+
+.PHONY: twlane-placed-views minke-synth-placed
+twlane-placed-views: twlane-global_place
+	@for corner in slow typ fast; do \
+	  $(call orfs,twlane) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+	    VIEW_SOURCE=3_3_place_gp VIEW_DIR=$(PLACED_VIEWS) RUN_LOG_NAME_STEM=placed_views_$$corner || exit 1; \
+	done
+
+minke-synth-placed: twlane-placed-views
+	$(call orfs,minke) LANE_VIEWS=$(PLACED_VIEWS) $(synth_steps)
+
+# REPORTS
+# The last database reached: final, routed or placed.
+.PHONY: $(addsuffix -report,$(BLOCKS))
+$(addsuffix -report,$(BLOCKS)): %-report:
+	@stage=$$(for name in 6_final 5_route 4_cts 3_place 3_3_place_gp; do \
+	  [ -e $(call results,$*)/$$name.odb ] && echo $$name && break; done); \
+	if [ -z "$$stage" ]; then echo "$*: nothing placed yet"; exit 1; fi; \
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl REPORT_STAGE=$$stage \
+	  RUN_LOG_NAME_STEM=report_$$stage | grep '^REPORT'
+
+# CHECKS
+# CI holds the lane after global placement, sign-off both levels after detailed placement.
+BLOCK ?= twlane
+CHECK_STAGE ?= 3_3_place_gp
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(call orfs,$(BLOCK)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  CHECK_ODB=$(CURDIR)/$(call results,$(BLOCK))/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan
+
+include flow/checks.mk
+
+# TESTS
+# The testbench under sign-off, with the mutants unless MUTANTS=0.
+MUTANTS ?= 1
+.PHONY: test
+test:
+	signoff run signoff/minke.toml --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+comma := ,
+
+# CI
+.PHONY: ci
+ci:
+	bash .ci/run
+
+# SIGN-OFF
+# Both levels from an empty build: the lane to its views, then the top, each held to its floorplan
+# targets and signed off, then the project's own checks on the results. A failed check does not stop the
+# rest.
+PROJECT_CHECKS := xcheck scan_shift utilization port_skew bus_plan flat_timing
+
+.PHONY: signoff
+signoff:
+	rm -rf $(foreach block,$(BLOCKS),build/$(block)/results build/$(block)/logs build/$(block)/reports \
+	  build/$(block)/objects $(call stamps,$(block)))
+	@status=0; \
+	$(MAKE) twlane-abstract || exit 1; \
+	$(MAKE) check-floorplan BLOCK=twlane CHECK_STAGE=3_place || status=1; \
+	signoff run signoff/twlane.toml || status=1; \
+	$(MAKE) minke-final || exit 1; \
+	$(MAKE) check-floorplan BLOCK=minke CHECK_STAGE=3_place || status=1; \
+	signoff run signoff/minke.toml || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  scripts/$$check || status=1; \
+	done; \
+	exit $$status

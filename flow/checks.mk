@@ -1,0 +1,34 @@
+# PROJECT CHECKS
+# The targets that sign-off does not measure. Each script prints one PASS or FAIL line with its figure
+# and fails when it cannot run. Inputs default to the latest databases and sign-off's outputs under build/.
+CHECKS := check-xcheck check-scan-shift check-flat-timing check-utilization check-port-skew check-bus-plan
+
+# Files that stand for minke in place of its RTL, such as the top's and the lane's final netlists.
+XCHECK_NETLIST ?=
+
+.PHONY: $(CHECKS) checks
+check-xcheck:
+	scripts/xcheck $(if $(strip $(XCHECK_NETLIST)),--netlist $(XCHECK_NETLIST))
+
+check-scan-shift:
+	scripts/scan_shift
+
+check-flat-timing:
+	scripts/flat_timing
+
+check-utilization:
+	scripts/utilization
+
+check-port-skew:
+	scripts/port_skew
+
+check-bus-plan:
+	scripts/bus_plan
+
+# Every check runs, and the target fails if any one did.
+checks:
+	@status=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,95 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = minke
+export DESIGN_NICKNAME = minke
+
+export BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_HOME := $(abspath $(BLOCK_HOME)/../..)
+export FLOW_LIB = $(PROJECT_HOME)/flow/lib
+
+# SOURCES
+# The lane is a hardened block, read here as its abstract and timing views.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(filter-out $(PROJECT_HOME)/rtl/twlane%,$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
+export SDC_FILE = $(BLOCK_HOME)/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+# The platform adds the pad views to these lists once FOOTPRINT_TCL is set. The kit's SRAM views give the
+# read data a max_capacitance of 6.4e-14 in a library that counts in picofarads, which stops the resizer
+# (RSZ-0169), so the flow reads copies that put it at 0.064 pF.
+SRAM_NAMES = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+SRAM_VIEWS := $(abspath $(WORK_HOME))/sram_views
+$(shell mkdir -p $(SRAM_VIEWS); for name in $(SRAM_NAMES); do for corner in $(SRAM_CORNERS); do \
+  test -s $(SRAM_VIEWS)/$${name}_$${corner}.lib || sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$${name}_$${corner}.lib > $(SRAM_VIEWS)/$${name}_$${corner}.lib; done; done)
+sram_libs = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name)_$(1).lib)
+
+export LANE_VIEWS ?= $(PROJECT_HOME)/build/twlane/results/ihp-sg13g2/twlane/base
+LANE_LIBS = $(LANE_VIEWS)/twlane_$(1).lib
+
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/ihp-sg13g2/lef/$(name).lef) \
+                         $(LANE_VIEWS)/twlane.lef
+export ADDITIONAL_SLOW_LIBS = $(call sram_libs,slow_1p08V_125C) $(call LANE_LIBS,slow)
+export ADDITIONAL_FAST_LIBS = $(call sram_libs,fast_1p32V_m55C) $(call LANE_LIBS,fast)
+export ADDITIONAL_TYP_LIBS = $(call sram_libs,typ_1p20V_25C) $(call LANE_LIBS,typ)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/ihp-sg13g2/gds/$(name).gds) \
+                        $(LANE_VIEWS)/6_final.gds
+
+# CORNERS
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.03
+
+# SYNTHESIS
+# Input pads would otherwise serve ABC as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The south edge sets the width: 46 pads of 80 um, 20 um of fillers beside the supply pads, and on each
+# side a 180 um corner, a 70 um bond pad and 70 um to the seal ring, so 46 x 80 + 20 + 2 x 320 = 4,340 um.
+# The core keeps 20 um from the pad ring for the core ring, so it is 3,660 um wide.
+# Utilization sets the height. The macros take 3.464 mm2 (four 2048x64 of 0.492, four 512x64 of 0.150
+# and six lanes of 0.150) and synthesis gives about 0.50 mm2 of cells once the flops are scan flops,
+# 3.97 mm2 in all. At 52% that is a core of 7.63 mm2, 2,085 um high over its 3,660 um, which also holds
+# the 2,069 um that the rows need (strip 200, records 40 + 627, lane array 80 + 386 + 80 + 386 + 80,
+# history 191). A die of 2,772 um leaves 2,090 um of core on the 3.78 um row grid.
+DIE_WIDTH = 4340
+DIE_HEIGHT = 2772
+CORE_INSET = 340
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) $(shell expr $(DIE_WIDTH) - $(CORE_INSET)) $(shell expr $(DIE_HEIGHT) - $(CORE_INSET))
+export FOOTPRINT_TCL = $(BLOCK_HOME)/pad.tcl
+export BOND_LIST = $(BLOCK_HOME)/bond_list.txt
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_HOME)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_HOME)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_HOME)/clock_roots.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(BLOCK_HOME)/tapcell.tcl
+export PDN_TCL = $(BLOCK_HOME)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_HOME)/pad_straps.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
+# The lane array and the macro rows leave wide areas without rows, so a repair buffer that lands inside
+# one may be 400 um from the nearest site. The limits are in microns.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 800}
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+
+# ROUTING AND FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

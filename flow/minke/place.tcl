@@ -1,0 +1,65 @@
+source $::env(BLOCK_HOME)/scan.tcl
+
+# SCAN CHAINS
+# Lane segments already run from scan_in to scan_out: lanes 0 and 1 in chain 0, lanes 2 and 3 in chain 1,
+# lane 4 in chain 2 and lane 5 in chain 3. The top's flops go in front of them, dealt so that the four
+# chains come out as equal as the counts allow. Every chain ends inside a lane, never on a synchronizer.
+set block [ord::get_db_block]
+set lane_netlist [open $::env(LANE_VIEWS)/6_final.v]
+set lane_segment [regexp -all {\msg13g2_sdf\w*\s} [read $lane_netlist]]
+close $lane_netlist
+set lane_counts {2 2 1 1}
+
+# The scan data checks carry no condition on scan enable, so functional timing also sees every link of a
+# chain. Each chain therefore takes the flops of at most one other domain, ahead of its clk flops, and
+# every link between domains runs into clk like the crossing beside it: ring_clk in chain 0, rd_clk_div
+# in chain 1, smp_clk in chain 2.
+set domain_roots {ring u_core/u_ring_clk_mux.u_cell rd u_core/u_rd_clk_mux.u_cell smp u_core/u_smp_clk_mux.u_cell}
+set chain_domains {ring rd smp {}}
+
+proc clock_domain {inst roots} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return clk
+    }
+    foreach {domain root} $roots {
+      if {[$driver getName] eq $root} {
+        return $domain
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      return clk
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set by_domain [dict create clk {} ring {} rd {} smp {}]
+foreach inst [hilbert_order [scan_flops]] {
+  dict lappend by_domain [clock_domain $inst $domain_roots] $inst
+}
+
+set total [expr {[llength [scan_flops]] + 6 * $lane_segment}]
+set target [expr {($total + 3) / 4}]
+set core_flops [dict get $by_domain clk]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set domain [lindex $chain_domains $chain]
+  set flops {}
+  if {$domain ne ""} {
+    set flops [dict get $by_domain $domain]
+  }
+  set room [expr {$target - [lindex $lane_counts $chain] * $lane_segment - [llength $flops]}]
+  set share [expr {$chain == 3 ? [llength $core_flops] : max(0, min($room, [llength $core_flops]))}]
+  lappend flops {*}[lrange $core_flops 0 [expr {$share - 1}]]
+  set core_flops [lrange $core_flops $share end]
+  scan_stitch_from [pad_core_net scan_in\[$chain\]] $flops
+  utl::info FLW 921 "Scan chain $chain: [llength $flops] flops of the top, then lane segments of $lane_segment flops: [lindex $lane_counts $chain]."
+}

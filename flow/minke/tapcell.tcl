@@ -1,0 +1,4 @@
+# ROWS
+# The kit has no tap cells. Rows stop a halo short of every macro, which keeps standard cells out of it.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

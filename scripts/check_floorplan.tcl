@@ -1,0 +1,452 @@
+# RESULTS
+set passed 0
+set failed 0
+
+proc result {ok item detail} {
+  if {$ok} {
+    incr ::passed
+    puts "pass  $item: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL  $item: $detail"
+  }
+}
+
+# TARGETS
+# Utilization counts cells and macros over the core. Pin sides are those of the master in R0. Chains go
+# from each scan input port to the scan output port of the same index.
+set targets {
+  twlane {
+    utilization {0.50 0.62}
+    pins {
+      west {ds_out* ds_a* ds_b* ds_c*}
+      south {pol_*}
+      east {set_* smp_* time_*}
+      north {reg_* arr_* clk rst_n mode_select* scan_* test_mode}
+    }
+    supply_pin_layer TopMetal1
+    halo_um 0
+    orientations {}
+    chains {scan_in scan_out}
+  }
+  minke {
+    utilization {0.45 0.60}
+    pins {}
+    supply_pin_layer {}
+    halo_um 40
+    orientations {
+      RM_IHPSG13_1P_512x64_c2_bm_bist {R0 MY}
+      RM_IHPSG13_1P_2048x64_c2_bm_bist {R0 MY}
+      twlane {R0 MX}
+    }
+    chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+  }
+}
+
+set design $::env(DESIGN_NAME)
+if {![dict exists $targets $design]} {
+  puts "FAIL  targets: none for $design"
+  exit 1
+}
+set target [dict get $targets $design]
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# ROUTING LAYERS
+set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+result [expr {$layers eq "Metal2-Metal5"}] "routing layers" "flow routes signals on $layers"
+
+set fastroute [read [open $::env(FASTROUTE_TCL)]]
+result [regexp {set_routing_layers\s+-signal\s+Metal2-Metal5} $fastroute] "routing layers" \
+  "global routing limited to Metal2-Metal5 in [file tail $::env(FASTROUTE_TCL)]"
+
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[string match Top* $layer]} {
+        lappend high [$net getName]
+        break
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[string match Top* [[$box getTechLayer] getName]]} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+result [expr {![llength $high]}] "routing layers" "[llength $high] signal nets or pins above Metal5 [lrange $high 0 4]"
+
+set supply_layer [dict get $target supply_pin_layer]
+if {$supply_layer ne ""} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        dict lappend found [$bterm getName] [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    set on [expr {[dict exists $found $net] ? [lsort -unique [dict get $found $net]] : {}}]
+    result [expr {$on eq $supply_layer}] "supply pins" "$net pins on [expr {[llength $on] ? $on : {no layer}}]"
+  }
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isCore] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+lassign [dict get $target utilization] low high
+result [expr {$utilization >= $low && $utilization <= $high}] "utilization" \
+  [format "%.1f%% of %.0f um2 (target %.0f%% to %.0f%%)" [expr {100 * $utilization}] \
+    [expr {$core_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}]]
+
+set unplaced 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+result [expr {!$unplaced}] "placement" "$unplaced of [llength $cells] cells unplaced"
+
+# KEEP-OUTS
+set halo [expr {round([dict get $target halo_um] * $dbu)}]
+if {![llength $macros]} {
+  result 1 "keep-outs" "no macros in $design"
+} else {
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set inside {}
+    foreach inst $cells {
+      set cell [$inst getBBox]
+      if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+          [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+        lappend inside [$inst getName]
+      }
+    }
+    result [expr {![llength $inside]}] "keep-outs" \
+      "[$macro getName]: [llength $inside] cells within [dict get $target halo_um] um [lrange $inside 0 2]"
+  }
+}
+
+# MACRO ORIENTATION
+foreach macro $macros {
+  set name [[$macro getMaster] getName]
+  set allowed {}
+  dict for {pattern orientations} [dict get $target orientations] {
+    if {[string match $pattern $name]} {
+      set allowed $orientations
+    }
+  }
+  set orientation [$macro getOrient]
+  result [expr {$orientation in $allowed}] "macro orientation" \
+    "[$macro getName] ($name) is $orientation, allowed: [expr {[llength $allowed] ? $allowed : {none listed}}]"
+}
+
+# PIN SIDES
+proc pin_side {bterm} {
+  set box [$bterm getBBox]
+  set sides {}
+  if {[$box xMin] <= [$::die xMin]} { lappend sides west }
+  if {[$box xMax] >= [$::die xMax]} { lappend sides east }
+  if {[$box yMin] <= [$::die yMin]} { lappend sides south }
+  if {[$box yMax] >= [$::die yMax]} { lappend sides north }
+  return $sides
+}
+
+dict for {side patterns} [dict get $target pins] {
+  foreach pattern $patterns {
+    set names {}
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      lappend names [$bterm getName]
+      if {[pin_side $bterm] ne $side} {
+        lappend wrong "[$bterm getName] on [expr {[llength [pin_side $bterm]] ? [pin_side $bterm] : {no edge}}]"
+      }
+    }
+    result [expr {[llength $names] && ![llength $wrong]}] "pin sides" \
+      "$pattern: [llength $names] pins, [llength $wrong] off the $side edge [lrange $wrong 0 2]"
+  }
+}
+
+# Pads follow the board's order on each side.
+if {[info exists ::env(BOND_LIST)]} {
+  set expected {}
+  foreach line [split [read [open $::env(BOND_LIST)]] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line side pad cell
+    dict lappend expected $side $pad
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north \
+      [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east]
+    set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+    set along [expr {$side in {south north} ? $x : $y}]
+    set pad ""
+    foreach iterm [$inst getITerms] {
+      if {[string tolower [[$iterm getMTerm] getName]] eq "pad" && [$iterm getNet] ne "NULL"} {
+        foreach bterm [[$iterm getNet] getBTerms] {
+          set pad [$bterm getName]
+        }
+      }
+    }
+    if {$pad eq ""} {
+      set pad [$inst getName]
+    }
+    dict lappend found $side [list $along $pad]
+  }
+  dict for {side pads} $expected {
+    set placed {}
+    if {[dict exists $found $side]} {
+      foreach item [lsort -integer -index 0 [dict get $found $side]] {
+        lappend placed [lindex $item 1]
+      }
+    }
+    # Supply pads have no port, so the order is compared over the signal pads.
+    set signals {}
+    foreach pad $pads {
+      set bterm [$block findBTerm $pad]
+      if {$bterm ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+        lappend signals $pad
+      }
+    }
+    set order {}
+    foreach pad $placed {
+      if {$pad in $signals} {
+        lappend order $pad
+      }
+    }
+    result [expr {[llength $pads] == [llength $placed] && $order eq $signals}] "pad order" \
+      "$side: [llength $placed] pads placed, [llength $pads] in the bond list"
+  }
+}
+
+# SCAN CHAINS
+# Buffers and delay cells that repair adds are passed through, and pads from their pin to the core side.
+proc transparent {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dly* $name] ||
+                [string match sg13g2_IOPadIn $name] || [string match sg13g2_IOPadOut* $name]}]
+}
+
+proc signal_outputs {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || ([[$iterm getMTerm] getIoType] eq "INOUT" && [$iterm getSigType] eq "SIGNAL")} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# The load pins that NET reaches through transparent cells, and the ports on the way.
+proc reached_loads {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INOUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[transparent $inst]} {
+        foreach output [signal_outputs $inst] {
+          if {$output ne $iterm} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $ports]
+}
+
+proc chain_element {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {$pin eq "SCD"} {
+    return [list $inst Q]
+  }
+  if {$pin eq "scan_in" && [[$inst getMaster] isBlock]} {
+    return [list $inst scan_out]
+  }
+  return {}
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+  } elseif {[string match sg13g2_df* [$master getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+result [expr {[llength $scan_flops] && ![llength $plain_flops]}] "chains" \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] flops outside scan [lrange $plain_flops 0 2]"
+
+set on_chain {}
+foreach {scan_in scan_out} [dict get $target chains] {
+  set bterm [$block findBTerm $scan_in]
+  if {$bterm eq "NULL"} {
+    result 0 "chains" "no port $scan_in"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set ending ""
+  while {1} {
+    lassign [reached_loads $net] loads ports
+    set next {}
+    foreach iterm $loads {
+      set element [chain_element $iterm]
+      if {[llength $element]} {
+        lappend next $element
+      }
+    }
+    if {[llength $next] > 1} {
+      set ending "forks after $length elements"
+      break
+    }
+    if {![llength $next]} {
+      # The end reaches the scan output port directly or through the few gates that hold it in
+      # functional mode.
+      set reached [expr {$scan_out in $ports}]
+      set level $loads
+      for {set depth 0} {$depth < 3 && !$reached} {incr depth} {
+        set next_level {}
+        foreach iterm $level {
+          foreach output [signal_outputs [$iterm getInst]] {
+            lassign [reached_loads [$output getNet]] more_loads more_ports
+            if {$scan_out in $more_ports} {
+              set reached 1
+            }
+            lappend next_level {*}$more_loads
+          }
+        }
+        set level $next_level
+      }
+      set ending [expr {$reached ? "" : "ends after $length elements without reaching $scan_out"}]
+      break
+    }
+    lassign [lindex $next 0] inst pin
+    set last [$inst getName]
+    if {[dict exists $on_chain [$inst getName]]} {
+      set ending "loops back to [$inst getName]"
+      break
+    }
+    dict set on_chain [$inst getName] 1
+    incr length
+    set net [[$inst findITerm $pin] getNet]
+  }
+  result [expr {$ending eq ""}] "chains" "$scan_in to $scan_out: $length elements[expr {$ending eq "" ? "" : ", $ending"}]"
+
+  # A chain that ends on the first stage of a synchroniser breaks the crossing's structure.
+  if {$length} {
+    result [expr {![string match {*sync*stage?0?*} $last]}] "chains" "$scan_in to $scan_out ends on $last"
+  }
+}
+
+set missed {}
+foreach inst $scan_flops {
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend missed [$inst getName]
+  }
+}
+result [expr {![llength $missed]}] "chains" "[llength $missed] scan flops on no chain [lrange $missed 0 2]"
+
+# Every scan enable pin is driven from the scan_en port.
+set stray {}
+foreach inst $scan_flops {
+  set net [[$inst findITerm SCE] getNet]
+  set source ""
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set source [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![transparent [$driver getInst]]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$source ne "scan_en"} {
+    lappend stray [$inst getName]
+  }
+}
+result [expr {![llength $stray]}] "chains" "[llength $stray] scan enables not driven from scan_en [lrange $stray 0 2]"
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,106 @@
+include = "signoff/minke.limits.toml"
+design = "designs/minke.json"
+
+[files]
+synth = "build/minke/results/ihp-sg13g2/minke/base/1_2_yosys.v"
+odb = "build/minke/results/ihp-sg13g2/minke/base/6_final.odb"
+gds = "build/minke/results/ihp-sg13g2/minke/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/minke/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/minke/shift.sdc"]
+
+# CORNERS
+# The pads' own views join each corner of the kit.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "twlane"
+lef = "build/twlane/results/ihp-sg13g2/twlane/base/twlane.lef"
+gds = "build/twlane/results/ihp-sg13g2/twlane/base/6_final.gds"
+lib = { slow = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_slow.lib", typical = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_typ.lib", fast = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_fast.lib" }
+report = "build/signoff/twlane/report.json"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_rx.set_toggle"]
+reason = "the sample side flips its toggle once per assembled set, and the core takes it through a two-stage synchroniser before it loads the set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_rx.buffer_*"]
+reason = "each set buffer is written before its toggle flips and is not written again until the next set has filled the other buffer, six sample words later at least, so the core reads it after the synchronised toggle while it is stable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_if.hub_request"]
+reason = "the ring side raises its request of a four-phase handshake, which the register hub takes through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.hub_write", "u_core.u_ring_if.hub_address", "u_core.u_ring_if.hub_write_data"]
+reason = "write bit, address and write data are held while the request is high, and the hub reads them only after the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_hub.ring_acknowledge"]
+reason = "the hub answers with the acknowledge of the four-phase handshake, which the ring side takes through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_hub.ring_found", "u_core.u_reg_hub.ring_read_data"]
+reason = "status and read data are held while the acknowledge is high, and the ring side reads them only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rd_ready"]
+reason = "outside pin that only asks the readout to pause, taken into rd_clk_div by a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "outside pin, taken into the core clock by a two-stage synchroniser before its edge is detected"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a reset synchroniser in every domain that it clears, the other side of the ring handshake included"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_rst_sync.stage[1]", "u_core.u_ring_rst_sync.stage[1]"]
+modes = ["func"]
+reason = "each synchronised reset is copied into the other side of the ring handshake through a reset synchroniser of that side's clock, which clears that end of the pair"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop of the top for a scan flop before the power grid and stitches four chains through the top's flops and the lanes' segments after global placement"
