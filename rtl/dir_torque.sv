@@ -1,4 +1,4 @@
-// Directional element: integrated torque of each loop under disturbance and overcurrent supervision.
+// Directional element with the integrated torque of each loop under disturbance and overcurrent supervision.
 module dir_torque (
   input  logic               clk,
   input  logic               rst_n,

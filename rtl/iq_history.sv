@@ -104,7 +104,6 @@ module iq_history (
     logic        station_enable;
     logic        station_write;
     logic [8:0]  station_address;
-    logic        station_capture;
     logic [19:0] quantity;
 
     assign quantity = (p == 0) ? quantity_v : quantity_r;
@@ -114,12 +113,10 @@ module iq_history (
         station_enable <= 1'b0;
         station_write <= 1'b0;
         station_address <= '0;
-        station_capture <= 1'b0;
       end else begin
         station_enable <= request_enable;
         station_write <= request_write;
         station_address <= write_pointer;
-        station_capture <= station_enable & ~station_write;
       end
     end
 
@@ -150,10 +147,13 @@ module iq_history (
         .read_data(read_data)
       );
 
+      // The macro holds its read data until the next read, so the station
+      // register needs no enable. The write at cycle 13 comes after the last
+      // use at 11 and before the next read at 16.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           read_held <= '0;
-        end else if (station_capture) begin
+        end else begin
           read_held <= read_data[59:0];
         end
       end

@@ -1,4 +1,4 @@
-// Incremental-quantity path: decimator, loops, history, distance and directional elements.
+// Incremental-quantity path with its decimator, loops, history, distance and directional elements.
 module iq_path (
   input  logic        clk,
   input  logic        rst_n,
@@ -59,10 +59,11 @@ module iq_path (
   );
 
   // DECIMATOR
+  logic         decimating;
+  logic [21:0]  residual;
   logic         decimated_valid;
   logic         window_restart;
   logic [119:0] decimated_data;
-  logic [21:0]  residual;
 
   iq_decim u_decim (
     .clk(clk),
@@ -71,10 +72,11 @@ module iq_path (
     .set_restart(set_restart),
     .set_data(set_data),
     .break_pending(break_pending),
+    .decimating(decimating),
+    .residual(residual),
     .decimated_valid(decimated_valid),
     .window_restart(window_restart),
-    .decimated_data(decimated_data),
-    .residual(residual)
+    .decimated_data(decimated_data)
   );
 
   // LOOP QUANTITIES
@@ -86,10 +88,11 @@ module iq_path (
     .clk(clk),
     .rst_n(rst_n),
     .set_valid(set_valid),
+    .decimating(decimating),
+    .residual(residual),
     .window_restart(window_restart),
     .decimated_valid(decimated_valid),
     .decimated_data(decimated_data),
-    .residual(residual),
     .loop_r(loop_r),
     .loop_l(loop_l),
     .loop_k0(loop_k0),

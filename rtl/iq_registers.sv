@@ -122,6 +122,7 @@ module iq_registers (
     end
   end
 
+  // The mask state and HIST_COUNT show a pending break at once.
   assign loop_open_state = (sample_count >= FIRST_OPEN_SAMPLE) & ~break_pending;
 
   // STATUS OF THE LATEST DECIMATED SAMPLE
@@ -171,7 +172,7 @@ module iq_registers (
         if (select_loop_status) begin
           reg_read_data <= loop_status;
         end
-        if (select_hist_count) begin
+        if (select_hist_count && !break_pending) begin
           reg_read_data <= sample_count;
         end
       end
