@@ -221,8 +221,8 @@ times out inside the chip after 32 core cycles and reports ack = 0 with read dat
 Registers
 ---------
 
-Every register is 16 bits. Unused bits read 0. RO registers ignore writes. RW1C bits are cleared by
-writing 1.
+Every register is 16 bits. Unused bits read 0. RO registers ignore writes, which are acknowledged.
+RW1C bits are cleared by writing 1. Addresses that are not listed are not acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,8 @@ writing 1.
      - LOOP_STATUS
      - RO
      - 0
-     - [5:0] loop trips of the latest decimated sample, [13:8] forward decisions, [15] loops open
+     - [5:0] loop trips of the latest decimated sample, [13:8] its forward decisions (0 while masked),
+       [15] loops open
    * - 0x29
      - HIST_COUNT
      - RO
@@ -416,7 +417,11 @@ Requests that meet
    * - a write to a lane threshold or a distance, supervision or pickup setting while sets are processed
      - the order is free: the set in flight uses the old or the new value
    * - a write that changes LOOP_R, LOOP_L or LOOP_K0 while the loops are open
-     - a loop break: the loops are masked again for 401 decimated samples
+     - a loop break at the next set: the loops are masked again for 401 decimated samples; STARTUP[1]
+       shows the mask at once and HIST_COUNT reads 0; a decimated sample already in flight finishes with the
+       coefficients it started with
+   * - a write of the same value to LOOP_R, LOOP_L or LOOP_K0
+     - no break
    * - free of a record that is capturing or free
      - no effect
    * - free of a record during its readout

@@ -8,8 +8,8 @@ path with a directional element decide seven trips at a fixed latency. Two recor
 kept around each arrival for double-ended fault location and are read out over a 16-bit port. Settings
 and status travel on a slow serial register ring that is shared with the relay's other front-end parts.
 
-This document is the specification. The ports, registers and protocols are given in
-``doc/interface.rst`` and the review findings in ``doc/design_review.rst``.
+The ports, registers and protocols are given in ``doc/interface.rst`` and the review findings in
+``doc/design_review.rst``.
 
 Levels
 ------
@@ -371,6 +371,13 @@ two 180 um corners and 70 um each for the bond pad and the seal-ring offset on b
 The core sits 20 um inside the pad ring for the core ring, so it is 3,660 um wide. The height follows from
 52% utilization with the lanes counted as macros.
 
+With the corrected size (see Size below) the macros take 3.464 mm2 (four 2048x64 of 0.492, four 512x64
+of 0.150 and six lanes of 0.150 mm2) and the top's cells about 0.50 mm2 once every flop is a scan flop,
+3.97 mm2 in all. At 52% that asks for a core of 7.63 mm2, 2,085 um high over its 3,660 um, which also
+holds the 2,069 um that the rows need (strip 200, records 40 + 627, lane array 80 + 386 + 80 + 386 + 80,
+history 191). On the 3.78 um row grid this gives a core of 3,659.5 by 2,090.3 um and a die of 4,340 by
+2,772 um. The placed top of run 003 in ``runs/`` measures 51.9% on this outline.
+
 Floorplan
 ---------
 
@@ -483,6 +490,37 @@ Metal5, TopMetal1 and TopMetal2, and Metal5 straps cross the Metal4 supply pins 
 its own rails and straps with supply pins that the top joins from above. The static IR-drop limit of 3%
 per rail is shared as 2.5% for the top and 0.5% for a lane, because the two drops add.
 
+Size
+----
+
+The plan estimated 17,100 top cells and 2,800 per lane at 16 taps, and asked the first synthesis to set
+``DS_TAPS`` within 10 to 20 to bring the chip nearest 31,000 cells. The first synthesis of the whole RTL
+(the flow's Yosys script, ABC buffers removed, pads, SRAMs and ties aside) counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 10 taps
+     - 16 taps
+   * - ``minke`` logic (lanes as blocks)
+     - 26,160
+     - 26,160
+   * - ``twlane``
+     - 3,590
+     - 4,380
+   * - chip
+     - 47,700
+     - 52,400
+
+Every window in the accepted range gives a chip well above 31,000, so ``DS_TAPS`` is 10, the value nearest
+the estimate. The plan's size is corrected to about 26,000 top cells and 3,600 per lane, 47,700 in all. The
+difference lies in the arithmetic. The kit has no full-adder cell, so each of the five multipliers of the
+incremental-quantity path costs about 2,000 cells (``iq_loops`` 6,200, ``dir_torque`` 5,100,
+``iq_distance`` 3,200), the time base with its 54-bit accumulator and divider takes 3,200, and the lane's
+stamp unit with its divider about 1,200. Nothing was padded or cut. Both levels stay inside their locked
+ceilings. Records of the count are in ``runs/``.
+
 Budgets
 -------
 
@@ -496,7 +534,8 @@ Budgets
    * - trip latency
      - 16 planned, 18 at most, constant
    * - cells
-     - top 17,100 and lane 2,800 estimated at 16 taps, about 33,900 in all; locked ceilings twice that
+     - top 26,160 and lane 3,590 at 10 taps, 47,700 in all (first synthesis); locked ceilings 34,200 and
+       5,600
    * - macro area
      - 4 x 0.150 + 4 x 0.492 = 2.567 mm2
    * - utilization

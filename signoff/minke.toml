@@ -1,6 +1,10 @@
 include = "signoff/minke.limits.toml"
 design = "designs/minke.json"
 
+# The lane's views; CI, which takes the lane only through placement, points this at views of that database.
+[vars]
+lane_views = "build/twlane/results/ihp-sg13g2/twlane/base"
+
 [files]
 synth = "build/minke/results/ihp-sg13g2/minke/base/1_2_yosys.v"
 odb = "build/minke/results/ihp-sg13g2/minke/base/6_final.odb"
@@ -40,9 +44,9 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "twlane"
-lef = "build/twlane/results/ihp-sg13g2/twlane/base/twlane.lef"
+lef = "$lane_views/twlane.lef"
 gds = "build/twlane/results/ihp-sg13g2/twlane/base/6_final.gds"
-lib = { slow = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_slow.lib", typical = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_typ.lib", fast = "build/twlane/results/ihp-sg13g2/twlane/base/twlane_fast.lib" }
+lib = { slow = "$lane_views/twlane_slow.lib", typical = "$lane_views/twlane_typ.lib", fast = "$lane_views/twlane_fast.lib" }
 report = "build/signoff/twlane/report.json"
 
 # CROSSINGS

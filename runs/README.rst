@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+derates and 0.35 ns setup uncertainty unless the row says otherwise, and hold is the worse of the slow and
+fast corners. Figures before the clock tree use ideal clocks. The commit is the one whose RTL and scripts
+the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area
+   * - 001
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - minke 0.50 mm2 with scan, twlane 0.061 mm2
+   * - 002
+     - twlane, 16 taps
+     - final
+     - +1.027
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 89,062 um2, 62.3%
+   * - 003
+     - twlane, 10 taps
+     - final, sign-off
+     - +1.14 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 76,709 um2, 62.3%
+   * - 004
+     - minke
+     - detailed placement
+     - -2.75
+     - -40.19
+     - -0.57
+     -
+     -
+     - 562,827 um2, 52.6%
+   * - 005
+     - minke
+     - clock tree
+     - +0.21 (after the tree)
+     - 0
+     - +0.03 (fast)
+     - 0 (global route check)
+     -
+     - 506,541 um2, 51.9%
+
+Runs 002 to 005 used the RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10) and the flow
+scripts as landed in commit 516568c.
