@@ -13,7 +13,8 @@ Board
 * ``pps`` comes from the station clock. A missing or noisy PPS does not disturb protection; it only leaves
   the time stamps free-running and marked PPS-lost.
 * ``rd_ready`` may be driven from any clock. The host must accept up to 3 beats after lowering it.
-* ``scan_en`` and ``test_mode`` are tied low on the board. ``scan_in`` may be left tied low.
+* ``scan_en``, ``test_mode`` and ``scan_in`` are tied low on the board. The functional timing assumes
+  ``scan_in`` low, since its paths are not timed in functional mode.
 * Every output drives up to 10 pF. Trips are registered next to their pads and reach the pin within
   12 ns of the ``clk`` edge.
 

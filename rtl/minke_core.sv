@@ -107,8 +107,8 @@ module minke_core (
   logic        buffer_frame_error_1;
   logic        buffer_length_error_0;
   logic        buffer_length_error_1;
-  logic [7:0]  buffer_dropped_0;
-  logic [7:0]  buffer_dropped_1;
+  logic [15:0] buffer_dropped_0;
+  logic [15:0] buffer_dropped_1;
 
   smp_rx u_smp_rx (
     .smp_clk(smp_clk_root),

@@ -11,8 +11,8 @@ module set_cdc #(
   input  logic        buffer_frame_error_1,
   input  logic        buffer_length_error_0,
   input  logic        buffer_length_error_1,
-  input  logic [7:0]  buffer_dropped_0,
-  input  logic [7:0]  buffer_dropped_1,
+  input  logic [15:0] buffer_dropped_0,
+  input  logic [15:0] buffer_dropped_1,
   output logic        set_valid,
   output logic [95:0] set_data,
   output logic        set_restart,
@@ -66,7 +66,7 @@ module set_cdc #(
   logic [95:0] incoming_data;
   logic        incoming_frame_error;
   logic        incoming_length_error;
-  logic [7:0]  incoming_dropped;
+  logic [15:0] incoming_dropped;
 
   always_comb begin
     if (toggle_synced) begin
@@ -187,7 +187,7 @@ module set_cdc #(
   assign breaks_clear = reg_valid & reg_write & select_breaks;
 
   // Partial sets dropped in the sample domain come with the next set, loaded or not
-  assign dropped_sum = {1'b0, sets_dropped} + {9'd0, incoming_dropped} + {16'd0, overrun};
+  assign dropped_sum = {1'b0, sets_dropped} + {1'b0, incoming_dropped} + {16'd0, overrun};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

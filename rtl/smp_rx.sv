@@ -12,8 +12,8 @@ module smp_rx (
   output logic        buffer_frame_error_1,
   output logic        buffer_length_error_0,
   output logic        buffer_length_error_1,
-  output logic [7:0]  buffer_dropped_0,
-  output logic [7:0]  buffer_dropped_1
+  output logic [15:0] buffer_dropped_0,
+  output logic [15:0] buffer_dropped_1
 );
 
   // CAPTURE AT THE PADS
@@ -38,7 +38,7 @@ module smp_rx (
   logic       write_select;       // buffer being assembled
   logic       frame_error;        // sticky since the last complete set
   logic       length_error;       // sticky since the last complete set
-  logic [7:0] dropped;            // partial sets dropped since the last complete set
+  logic [15:0] dropped;           // partial sets dropped since the last complete set
 
   logic       word_store;
   logic [2:0] word_position;
@@ -83,8 +83,8 @@ module smp_rx (
         end
         if (set_short) begin
           length_error <= 1'b1;
-          if (dropped != 8'hFF) begin
-            dropped <= dropped + 8'd1;
+          if (dropped != 16'hFFFF) begin
+            dropped <= dropped + 16'd1;
           end
         end
       end

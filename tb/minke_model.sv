@@ -82,6 +82,7 @@ package minke_model;
     logic [15:0] words [6];
     bit          error_frame;
     bit          error_length;
+    int          partial_sets;         // partial sets dropped since the last set
 
     // SET CROSSING
     bit          in_reset;
@@ -222,6 +223,7 @@ package minke_model;
       word_count = 0;
       error_frame = 0;
       error_length = 0;
+      partial_sets = 0;
       for (int w = 0; w < 6; w++) words[w] = 0;
 
       in_reset = 1;
@@ -408,13 +410,17 @@ package minke_model;
     // SAMPLE FRAMING
     // Returns 1 when the word completes a set.
     function bit take_word(bit frame, logic [15:0] data, output logic [95:0] set_data,
-                           output bit set_error_frame, output bit set_error_length);
+                           output bit set_error_frame, output bit set_error_length, output int set_partials);
       set_data = '0;
       set_error_frame = 0;
       set_error_length = 0;
+      set_partials = 0;
       if (smp_in_reset) return 0;
       if (frame) begin
-        if (word_count != 0) error_length = 1;
+        if (word_count != 0) begin
+          error_length = 1;
+          partial_sets++;
+        end
         words[0] = data;
         word_count = 1;
       end else if (word_count == 0) begin
@@ -428,8 +434,10 @@ package minke_model;
       for (int c = 0; c < 6; c++) set_data[16*c +: 16] = words[c];
       set_error_frame = error_frame;
       set_error_length = error_length;
+      set_partials = partial_sets;
       error_frame = 0;
       error_length = 0;
+      partial_sets = 0;
       word_count = 0;
       return 1;
     endfunction
@@ -439,6 +447,7 @@ package minke_model;
       word_count = 0;
       error_frame = 0;
       error_length = 0;
+      partial_sets = 0;
     endfunction
 
     // LANE STEP
@@ -498,7 +507,7 @@ package minke_model;
             c = level[l];
             den = 2 * (2*b - a - c);
             num = 1000 * magnitude(c - a);
-            q = (den == 0) ? 0 : num / den;
+            q = (den <= 0) ? 0 : num / den;
             stamp[l] = search_time[l] + ((c >= a) ? q : -q);
             stamp_known[l] = search_time_known[l];
             stamp_valid[l] = 1;
@@ -527,11 +536,35 @@ package minke_model;
       end
     endfunction
 
+    // LOOP VOLTAGES AND CURRENTS OF DECIMATED CHANNELS
+    function void loop_inputs(longint d [6], output longint v [LOOPS], output longint i [LOOPS]);
+      longint i0;
+      longint k0_term;
+      i0 = d[3] + d[4] + d[5];
+      k0_term = (longint'(loop_k0) * i0) >>> 15;
+      v[0] = d[0];
+      v[1] = d[1];
+      v[2] = d[2];
+      v[3] = d[0] - d[1];
+      v[4] = d[1] - d[2];
+      v[5] = d[2] - d[0];
+      i[0] = d[3] + k0_term;
+      i[1] = d[4] + k0_term;
+      i[2] = d[5] + k0_term;
+      i[3] = d[3] - d[4];
+      i[4] = d[4] - d[5];
+      i[5] = d[5] - d[3];
+    endfunction
+
+    // Replica current of a loop whose current has not changed since the
+    // previous sample.
+    function longint steady_replica(longint current);
+      return saturate((longint'(loop_r) * current) >>> 15, 20);
+    endfunction
+
     // DECIMATED SAMPLE
     function void loops_step(logic [95:0] set_data);
       longint d [6];
-      longint i0;
-      longint k0_term;
       longint v [LOOPS];
       longint i [LOOPS];
       longint r [LOOPS];
@@ -562,20 +595,7 @@ package minke_model;
       if (sample_k < 65535) sample_k++;
 
       // loop quantities
-      i0 = d[3] + d[4] + d[5];
-      k0_term = (longint'(loop_k0) * i0) >>> 15;
-      v[0] = d[0];
-      v[1] = d[1];
-      v[2] = d[2];
-      v[3] = d[0] - d[1];
-      v[4] = d[1] - d[2];
-      v[5] = d[2] - d[0];
-      i[0] = d[3] + k0_term;
-      i[1] = d[4] + k0_term;
-      i[2] = d[5] + k0_term;
-      i[3] = d[3] - d[4];
-      i[4] = d[4] - d[5];
-      i[5] = d[5] - d[3];
+      loop_inputs(d, v, i);
       for (int l = 0; l < LOOPS; l++) begin
         r[l] = (longint'(loop_r) * i[l] + longint'(loop_l) * (i[l] - current_prev[l])) >>> 15;
         current_prev[l] = i[l];
@@ -679,7 +699,8 @@ package minke_model;
 
     // SET
     // Processes a set whose cycle 0 is c0 and returns the expected outcome.
-    function set_outcome_t load_set(longint c0, logic [95:0] set_data, bit set_error_frame, bit set_error_length);
+    function set_outcome_t load_set(longint c0, logic [95:0] set_data, bit set_error_frame, bit set_error_length,
+                                    int set_partials);
       set_outcome_t outcome;
       bit sample_loss;
       bit loss_bit_known;
@@ -701,7 +722,7 @@ package minke_model;
       if (set_error_frame) breaks[0] = 1;
       if (set_error_length) begin
         breaks[1] = 1;
-        if (sets_dropped != 16'hFFFF) sets_dropped++;
+        sets_dropped = 16'(saturate(longint'(sets_dropped) + longint'(set_partials), 17));
       end
       if (set_error_frame || set_error_length) pending_restart = 1;
       if (have_last && c0 - last_c0 < 80) begin

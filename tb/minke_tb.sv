@@ -186,6 +186,19 @@ module minke_tb;
   real    fault_amplitude [6] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
   real    fault_phase [6] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
 
+  // A ramp adds rate * (slot - ramp_from) from ramp_from and holds its end
+  // value from ramp_to on.
+  longint ramp_from = -1;
+  longint ramp_to = -1;
+  real    ramp_rate [6] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+
+  // Steady levels that replace the whole waveform from their slot on.
+  typedef struct {
+    longint slot;
+    int     level [6];
+  } hold_t;
+  hold_t  holds [$];
+
   function automatic logic [15:0] clip(real value);
     longint rounded;
     rounded = longint'($floor(value + 0.5));
@@ -209,8 +222,13 @@ module minke_tb;
       else value = i_amplitude * $sin(theta + shift - i_lag);
       value += offset[c];
       if (fault_on && slot >= fault_from && slot < fault_to) value += fault_amplitude[c] * $sin(theta + fault_phase[c]);
+      if (ramp_from >= 0 && slot >= ramp_from) value += ramp_rate[c] * real'(((slot < ramp_to) ? slot : ramp_to) - ramp_from);
       if (noise > 0) value += real'($urandom_range(2 * noise, 0)) - real'(noise);
       sample[c] = clip(value);
+    end
+    while (holds.size() > 1 && holds[1].slot <= slot) void'(holds.pop_front());
+    if (holds.size() > 0 && holds[0].slot <= slot) begin
+      for (int c = 0; c < 6; c++) sample[c] = 16'(holds[0].level[c]);
     end
   endfunction
 
@@ -222,7 +240,8 @@ module minke_tb;
     SLOT_LONG,
     SLOT_UNFRAMED,
     SLOT_OVERRUN,
-    SLOT_EMPTY
+    SLOT_EMPTY,
+    SLOT_BURST
   } slot_kind_t;
 
   slot_kind_t  slot_plan [$];
@@ -262,7 +281,7 @@ module minke_tb;
       SLOT_NORMAL: place_set(5, 1, sample);
       SLOT_SPREAD: place_set(0, 2, sample);
       SLOT_SHORT: begin
-        for (int e = 0; e < 4; e++) place(e, e == 0, 16'($urandom));
+        for (int e = 0; e < 4; e++) place(e, e < 2, 16'($urandom));
         place_set(5, 1, sample);
       end
       SLOT_LONG: begin
@@ -280,6 +299,7 @@ module minke_tb;
         for (int c = 0; c < 6; c++) extra[c] = 16'($urandom);
         place_set(17, 1, extra);
       end
+      SLOT_BURST: for (int e = 0; e < SLOT_EDGES; e++) place(e, 1, 16'($urandom));
       default: ;
     endcase
   endfunction
@@ -293,6 +313,7 @@ module minke_tb;
     logic [95:0] data;
     bit          error_frame;
     bit          error_length;
+    int          partial_sets;
   } pending_set_t;
 
   pending_set_t set_queue [$];
@@ -331,15 +352,17 @@ module minke_tb;
     logic [95:0] set_data;
     bit error_frame;
     bit error_length;
+    int partial_sets;
     pending_set_t entry;
     if (model == null || reset_at(smp_edge_time(index)) || index < smp_accept_from) return;
     if (sample_stopped(smp_edge_time(index))) return;
-    if (model.take_word(smp_frame, smp_data, set_data, error_frame, error_length)) begin
+    if (model.take_word(smp_frame, smp_data, set_data, error_frame, error_length, partial_sets)) begin
       cycle_zero(smp_edge_time(index + 2), entry.c0, entry.ambiguous, entry.c0_other);
       entry.slot = index / slot_edges;
       entry.data = set_data;
       entry.error_frame = error_frame;
       entry.error_length = error_length;
+      entry.partial_sets = partial_sets;
       set_queue.push_back(entry);
       sets_sent++;
     end
@@ -439,7 +462,8 @@ module minke_tb;
 
   function automatic void process_set(pending_set_t entry);
     set_outcome_t outcome;
-    outcome = model.load_set(entry.c0, entry.data, entry.error_frame, entry.error_length);
+    outcome = model.load_set(entry.c0, entry.data, entry.error_frame, entry.error_length, entry.partial_sets);
+    if (scan_out !== 4'b0000) fail($sformatf("scan_out %b outside test mode", scan_out));
     if (!outcome.loaded) return;
     sets_loaded++;
     last_set_slot = entry.slot;
@@ -1037,9 +1061,38 @@ module minke_tb;
     require(loop_trips_seen[4], "a trip on loop BC");
   endtask
 
+  // Lowers the thresholds of one group and then of the other under modes
+  // that a ramp holds flat, so that the second group's lanes arrive with a
+  // zero interpolation denominator.
+  task automatic flat_arrivals(bit voltage_first);
+    int first;
+    set_thresholds(16'hFFFF);
+    wait_sets(3);
+    first = voltage_first ? 0 : 3;
+    for (int l = first; l < first + 3; l++) write_reg(lane_register(l, 0), 16'd4);
+    wait_sets(3);
+    for (int l = 3 - first; l < 6 - first; l++) write_reg(lane_register(l, 0), 16'd4);
+    wait_sets(5);
+    check_lanes();
+  endtask
+
+  // Writes to every read-only register, then reads them and the thresholds.
+  task automatic write_read_only();
+    logic [7:0] addresses [$] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h07, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D,
+                                  8'h0E, 8'h10, 8'h11, 8'h12, 8'h16, 8'h17, 8'h28, 8'h29};
+    for (int l = 0; l < 6; l++) begin
+      for (int r = 1; r < 4; r++) addresses.push_back(lane_register(l, r));
+    end
+    foreach (addresses[a]) write_reg(addresses[a], 16'hA5A5);
+    foreach (addresses[a]) check_reg(addresses[a]);
+    for (int l = 0; l < 6; l++) check_reg(lane_register(l, 0));
+  endtask
+
   task automatic test_tw();
+    int arrivals;
     check_reg(8'h02);
     set_thresholds(16'd64);
+    write_read_only();
     wait_sets(30);
     check_reg(8'h02);
     tw_event(0, 1, 10000.0, 0.3);
@@ -1057,11 +1110,128 @@ module minke_tb;
     require(forward_arrival_sets >= 2, "forward arrivals");
     require(reverse_arrival_sets >= 2, "reverse arrivals");
     require(trip6_sets >= 2, "traveling-wave trips");
+
+    // flat modes on a quiet line, phase a voltage rising and current falling
+    set_thresholds(16'hFFFF);
+    noise = 0;
+    v_amplitude = 0.0;
+    i_amplitude = 0.0;
+    ramp_rate = '{20.0, 0.0, 0.0, -20.0, 0.0, 0.0};
+    ramp_from = ($time - SMP_START) / slot_ps + 3;
+    ramp_to = ramp_from + 600;
+    wait_sets(minke_pkg::DS_TAPS + 5);
+    arrivals = forward_arrival_sets;
+    flat_arrivals(1);
+    flat_arrivals(0);
+    require(forward_arrival_sets >= arrivals + 2, "arrivals on flat modes");
   endtask
 
+  // LOOP_L is read a second time, after the bus has moved on, so that a read
+  // that changed a setting would show.
+  task automatic check_loop_settings();
+    for (int a = 8'h20; a <= 8'h27; a++) check_reg(8'(a));
+    check_reg(8'h21);
+  endtask
+
+  // Voltage level, of the opposite sign to the current level, for which
+  // every ground loop has |v - r| - 16 * DIST_MIN equal to margin.
+  function automatic int edge_voltage(int current_level, int margin, output logic [15:0] dist_min);
+    longint d [6];
+    longint v [6];
+    longint i [6];
+    longint difference;
+    int level;
+    for (int step = 0; step < 200; step++) begin
+      level = (current_level < 0) ? 4000 + step : -4000 - step;
+      for (int c = 0; c < 6; c++) d[c] = (64'sd50 * ((c < 3) ? level : current_level)) >>> 2;
+      model.loop_inputs(d, v, i);
+      difference = v[0] - model.steady_replica(i[0]);
+      if (difference < 0) difference = -difference;
+      if (difference % 16 == margin) begin
+        dist_min = 16'(difference >>> 4);
+        return level;
+      end
+    end
+    fail("no voltage level gives the distance margin");
+    return 0;
+  endfunction
+
+  // COMPARATOR EDGES
+  // All six channels go to steady levels, one voltage on every phase and one
+  // current of the opposite sign. The replica history of the unloaded line is
+  // zero, so a ground loop whose old voltage vh has the sign of the current
+  // has |dv - di| = |v - r| + |vh| against a restraint |vh| + 16 * DIST_MIN
+  // (DIST_KD 1.0), with supervision and torque well inside. Its distance
+  // element sits one count inside its edge for the first levels and exactly
+  // on it for the second. The phase loops carry no current and, with both
+  // supervision thresholds at 0, are one count from picking up, so LOOP_STATUS
+  // is read after every sample.
+  task automatic edge_pair(int current_level);
+    localparam int STEADY = 5;
+    hold_t inside_levels;
+    hold_t edge_levels;
+    logic [15:0] min_inside;
+    logic [15:0] min_on_edge;
+    longint first_sample;
+    longint k;
+    logic [5:0] inside_trips;
+    logic [5:0] edge_trips;
+
+    inside_levels.level[0] = edge_voltage(current_level, 1, min_inside);
+    edge_levels.level[0] = edge_voltage(current_level, 0, min_on_edge);
+    for (int c = 0; c < 6; c++) begin
+      inside_levels.level[c] = (c < 3) ? inside_levels.level[0] : current_level;
+      edge_levels.level[c] = (c < 3) ? edge_levels.level[0] : current_level;
+    end
+    write_reg(8'h24, min_inside);
+
+    // The levels start with the window after the next one. Its sample has the
+    // previous current in its replica, and the samples after it are steady.
+    inside_levels.slot = last_set_slot + (50 - model.window_count) + 51;
+    edge_levels.slot = inside_levels.slot + 50 * (STEADY + 1);
+    first_sample = model.sample_k + 3;
+    holds.push_back(inside_levels);
+    holds.push_back(edge_levels);
+
+    inside_trips = 0;
+    edge_trips = 0;
+    k = model.sample_k;
+    while (model.sample_k < first_sample + 2 * STEADY + 1) begin
+      wait_sets(1);
+      if (model.sample_k == k) continue;
+      k = model.sample_k;
+      if (k > first_sample && k <= first_sample + STEADY) inside_trips |= model.loop_trip_last;
+      if (k > first_sample + STEADY) edge_trips |= model.loop_trip_last;
+      if (k == first_sample + STEADY) write_reg(8'h24, min_on_edge);
+      check_reg(8'h28);
+    end
+    note($sformatf("current level %0d: loop trips %b one count inside the distance edge, %b on it",
+                   current_level, inside_trips, edge_trips));
+    require(inside_trips[2:0] != 0 && inside_trips[5:3] == 0, "ground loop trips one count inside the edge");
+    require(edge_trips == 0, "no trip on the edge");
+  endtask
+
+  // The two current levels are odd, so that the lowest bit counts, and of
+  // opposite signs, so that the loop currents differ from the zero history
+  // in every bit between them.
+  task automatic loop_edges();
+    write_reg(8'h23, 16'd32768);
+    write_reg(8'h25, 16'd0);
+    write_reg(8'h26, 16'd0);
+    write_reg(8'h27, 16'd0);
+    check_loop_settings();
+    edge_pair(-2001);
+    edge_pair(2001);
+  endtask
+
+  // The line is unloaded and free of noise, so that the replica history that
+  // the comparator edges rely on is exactly zero.
   task automatic test_loop_ca();
+    noise = 0;
+    i_amplitude = 0.0;
     set_thresholds(16'd64);
     loop_settings(16'd2188, 16'd1000);
+    check_loop_settings();
     wait_loops_open();
     check_reg(8'h02);
     check_reg(8'h28);
@@ -1069,6 +1239,7 @@ module minke_tb;
     wait_slots(800);
     check_reg(8'h28);
     require(loop_trips_seen == 6'b100000, "trips on loop CA and on no other loop");
+    loop_edges();
   endtask
 
   task automatic test_loop_all();
@@ -1109,6 +1280,12 @@ module minke_tb;
     while (readout_expected) #(slot_ps);
     wait_sets(5);
     check_reg(8'h09);
+
+    // free of the held record once its readout is over
+    write_reg(8'h08, 16'h0001);
+    check_reg(8'h09);
+    wait_sets(5);
+    check_reg(8'h09);
     note($sformatf("%0d words read, %0d pauses, at most %0d beats after a fall", words_checked, pauses, max_beats_after_fall));
     require(readouts_done == 1, "a complete readout");
     for (int p = 0; p < 8; p++) require(pause_inside_word[p], $sformatf("a pause before beat %0d of a word", p));
@@ -1129,6 +1306,14 @@ module minke_tb;
     check_reg(8'h0B);
     check_reg(8'h0C);
     check_reg(8'h0D);
+    check_reg(8'h08);
+
+    // readout of record 1 with the port always ready
+    start_readout(1);
+    check_reg(8'h09);
+    while (readout_expected) #(slot_ps);
+    wait_sets(3);
+    check_reg(8'h09);
 
     // readout of record 0, held back at first
     ready_fall();
@@ -1171,7 +1356,7 @@ module minke_tb;
     wait_sets(5);
     check_reg(8'h09);
     check_reg(8'h0E);
-    require(readouts_done == 1, "a complete readout");
+    require(readouts_done == 2, "complete readouts of both records");
   endtask
 
   task automatic test_reset_traffic();
@@ -1373,6 +1558,24 @@ module minke_tb;
     check_reg(8'h05);
     check_lanes();
     require(trip6_sets >= 13, "traveling-wave trips around the resets");
+
+    // lane registers after a core reset while no set arrives, with every
+    // lane picked up before it
+    set_thresholds(16'd0);
+    wait_sets(5);
+    check_lanes();
+    traffic_on = 0;
+    wait_slots(3);
+    assert_core_reset();
+    #(2 * slot_ps);
+    release_core_reset();
+    for (int l = 0; l < 6; l++) begin
+      check_reg(lane_register(l, 0));
+      check_reg(lane_register(l, 1));
+    end
+    traffic_on = 1;
+    wait_sets(20);
+    check_lanes();
   endtask
 
   task automatic test_pps();
@@ -1386,6 +1589,9 @@ module minke_tb;
     write_reg(8'h15, 16'd18);
     write_reg(8'h13, 16'h5F90);
     write_reg(8'h14, 16'h0001);
+    check_reg(8'h13);
+    check_reg(8'h14);
+    check_reg(8'h15);
     start = clk_edge();
 
     // the first edge is out of phase with reset and is rejected
@@ -1455,7 +1661,7 @@ module minke_tb;
     check_reg(8'h06);
     check_reg(8'h05);
 
-    // short set, and an arrival inside the mask that follows
+    // two short sets, and an arrival inside the mask that follows
     slot_plan.push_back(SLOT_SHORT);
     wait_sets(4);
     tw_event(1, 1, 10000.0, 0.5);
@@ -1489,6 +1695,13 @@ module minke_tb;
     check_reg(8'h06);
     check_reg(8'h07);
     check_reg(8'h05);
+    write_reg(8'h06, 16'h000F);
+
+    // a burst of framed words that drops over 255 partial sets before the next complete set
+    repeat (11) slot_plan.push_back(SLOT_BURST);
+    wait_sets(30);
+    check_reg(8'h07);
+    check_reg(8'h06);
     write_reg(8'h06, 16'h000F);
 
     // sample loss
