@@ -14,9 +14,22 @@ with 10 taps once the first synthesis had set it. Both routed with no violations
     REPORT 6_final slow setup_ns 1.246 tns_ns 0.000 hold_ns 0.181
     REPORT 6_final fast setup_ns 2.778 tns_ns 0.000 hold_ns 0.043
 
-The sign-off run of the 10-tap lane ended SIGNOFF OPEN with 27 checks passed: setup +1.14 ns and hold
-+0.050 ns after extraction, clock skew 0.24 ns, 2.94 mW, IR drop 0.029% against the lane's 0.5%, DRC and
-LVS clean. The one open row was ``twlane:record``, since runs/signoff.csv had no row for the lane yet.
+The first sign-off run of the 10-tap lane ended SIGNOFF OPEN with 27 checks passed; its one open row
+was ``twlane:record``, since runs/signoff.csv had no row for the lane yet. It was run again with
+``--record``, and then once more with the row removed (commit 37c3cd2)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          9 of 9 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    figures: ... setup_slack_ns=1.1396 hold_slack_ns=0.049792 power_mw=2.9425 ...
+    SIGNOFF PASS twlane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+Setup is +1.14 ns and hold +0.050 ns after extraction, clock skew 0.24 ns and port skew 0.16 ns, 2.94 mW
+on the workload, IR drop 0.029% against the lane's 0.5%, and DRC, LVS and the router's checker are clean.
+The lane's bench is the top's, run where the lane stands (``minke_tb.dut.u_core.u_lane0`` to ``u_lane5``).
 
 Two settings came from reading the first run. The tree builder took ``sg13g2_buf_16`` for every clock
 buffer, about 4,000 um2 of it, so the lane now offers it ``sg13g2_buf_8`` alone, which drives a leaf of

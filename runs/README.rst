@@ -38,7 +38,7 @@ the run used.
      - 89,062 um2, 62.3%
    * - 003
      - twlane, 10 taps
-     - final, sign-off
+     - final, SIGNOFF PASS
      - +1.14 (sign-off)
      - 0
      - +0.050 (sign-off)
@@ -64,5 +64,7 @@ the run used.
      -
      - 506,541 um2, 51.9%
 
-Runs 002 to 005 used the RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10) and the flow
-scripts as landed in commit 516568c.
+Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
+not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
+the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incremental-quantity path was
+reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL.

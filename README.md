@@ -10,20 +10,20 @@ eight SRAMs and an 80-pad ring.
 
 ![The top after placement (run 005): records row at the bottom, lane array, history row along the north edge](runs/pictures/minke_placed.png)
 
-The design is **not signed off**. Both levels are placed at 90 MHz and the lane is routed to GDS; the top
-has not been routed yet.
+The chip is **not signed off**. The lane `twlane` is signed off (SIGNOFF PASS, run 003); the top `minke`
+is placed and clock-tree built at 90 MHz and has not been signed off.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 0.35 ns setup uncertainty, 5% OCV | lane +1.14 ns after extraction; top +0.52 ns at placement, +0.21 ns after the clock tree | runs 003, 005; 516568c |
-| hold | 50 ps at slow and fast | lane +0.050 ns; top +0.03 ns (fast, after the tree) | runs 003, 005; 516568c |
-| trip latency | at most 18 cycles, constant | 16 on every trip of every run, spread 0 | bench, 49fba3b |
-| throughput | one set per 90 core cycles | 90 cycles per set, no set lost | bench workload, 49fba3b |
+| clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 0.35 ns setup uncertainty, 5% OCV | lane +1.14 ns signed off; top +0.52 ns at placement, +0.21 ns after the clock tree | run 003 (37c3cd2), run 005 (516568c) |
+| hold | 50 ps at slow and fast | lane +0.050 ns signed off; top +0.03 ns (fast, after the tree) | run 003 (37c3cd2), run 005 (516568c) |
+| trip latency | at most 18 cycles, constant | 16 on every trip of every run, spread 0 | bench, 37c3cd2 |
+| throughput | one set per 90 core cycles | 90 cycles per set, no set lost | bench workload, 37c3cd2 |
 | torque step | one cycle | one cycle (integrator add, pickup compare and supervision in the same register stage) | RTL, 49fba3b |
 | utilization | 52% | top 51.9% at placement; lane 62.3% | runs 005, 003 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.029%; top not measured | run 003 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.029%; top not measured | run 003, 37c3cd2 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
 | bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not judged: the top is not routed | |
 
@@ -33,16 +33,16 @@ Closed:
 - The full RTL of both levels at full size, the specification (doc/plan.rst, doc/interface.rst), the
   review table (doc/design_review.rst) and the integration notes.
 - The self-checking top-level testbench with its reference model: ten runs, all passing under
-  `signoff run signoff/minke.toml --only lock,design,bench`.
+  `signoff run signoff/minke.toml --only lock,design,bench,mutants`, with 27 of 30 mutants caught (19 of
+  20 in control logic), 99.4% line and 98.3% branch coverage.
 - Constraints by mode for both levels, the flow of both levels, the pad ring in the board's bond order,
   the floorplan, grid, macro and pin placement by query.
-- The lane routed to GDS with clean DRC and LVS; its sign-off run is open only on the record row.
+- The lane `twlane`: routed to GDS, SIGNOFF PASS with every check (run 003, commit 37c3cd2).
 - The top placed and clock-tree built at 90 MHz with positive slack.
 
 Open (see signoff/pending and runs/):
 - The top is not routed, so it has no GDS, sign-off run, IR drop, bus-plan or flat-timing result yet.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
-- Mutants: 70% of the general draw was caught at the first landing; the bar is 26 of 30.
 - The own checks that need a routed top (scan shift, flat timing, port skew, bus plan) have run only on
   placed or partial databases.
 
@@ -61,4 +61,4 @@ twlane-place`, `make minke-place` and the other stages (`make help`), `make chec
 checks, and `make signoff`, which rebuilds both levels from an empty build to GDS and signs them off
 (hours, outside CI).
 
-The figures above come from commit 516568c and the runs it names.
+The figures above come from the commits and runs that each row names; the latest is 37c3cd2.
