@@ -63,8 +63,18 @@ the run used.
      - 0 (global route check)
      -
      - 506,541 um2, 51.9%
+   * - 006
+     - minke
+     - final, sign-off FAIL
+     - +0.220 func, -0.203 shift
+     - 0 func
+     - +0.030 func (fast), -3.388 shift
+     - 0
+     - 0 router, 6 shorts
+     - 51.7%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
 the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incremental-quantity path was
-reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL.
+reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
+the RTL of commit f39ecfa and the route scripts of the commit that added its record.

@@ -92,4 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 
 # ROUTING AND FINISH
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The hook before global routing sets the layers' capacity and guards the lanes' pins against antennas;
+# the one after it repairs antennas with a margin, in place of the flow's own repair without one.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/antenna.tcl
+export SKIP_ANTENNA_REPAIR = 1
+# Decap cells break the Metal1 spacing rule beside routed wires, so the rows are filled with fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,47 @@
+# HOLD AT THE FAST CORNER
+# Run on 5_1_grt.odb in a session with the fast corner alone (CORNERS=fast), before detailed routing. With
+# both corners loaded, the readout clock takes the slow corner's latency up to its divider at the fast one
+# too, and the flow's own hold repair pads paths that the fast corner alone does not need. The repairer
+# leaves a few scan links between distant clock leaves; a delay cell goes in front of each such load pin.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+foreach sdc_file $::env(FLOW_SDC) {
+  source $sdc_file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set margin 0.05
+
+# REPAIR
+detailed_placement
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -verbose
+
+# DELAY CELLS
+# sd3 adds about 0.27 ns here and sd1 about 0.12 ns.
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set cell [expr {$slack < $margin - 0.12 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name "hold_delay_$count" -net_name "hold_delay_net_$count"
+    incr count
+  }
+}
+utl::info FLW 941 "Inserted $count delay cells in front of hold endpoints."
+
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -1,0 +1,63 @@
+# ROUTING LAYERS
+# Metal2 and Metal3 carry the cells' pins and most short wires. Keeping more of their tracks free for the
+# detailed router halves its time; Metal4 and Metal5 stay nearly whole for the long wires.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# SCAN ENABLE
+# The functional constraints hold scan_en at 0, so no repair before this buffered its net, which reaches
+# every scan flop from one pad (a slew of 155 ns at the slow corner). The net is repaired here with the
+# constant lifted; the antenna check also stalls on it unbuffered.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# LANE PINS
+# The lane's abstract carries no antenna values, so the antenna check can't see the gates behind its pins.
+# A diode goes beside each lane input, and beside each gate that a lane output drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::lane_diodes 0
+
+proc add_lane_diode {block master net x y} {
+  set diode [odb::dbInst_create $block $master "lane_diode_$::lane_diodes"]
+  incr ::lane_diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "twlane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$inst getBBox] getBox] x y
+      }
+      add_lane_diode $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set sink_inst [$sink getInst]
+        if {$sink_inst eq $inst || ![$sink isInputSignal] || [[$sink_inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$sink_inst getLocation] x y
+        add_lane_diode $block $diode_master $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 940 "Placed $::lane_diodes diodes at lane pins."
+
+global_connect
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+check_placement -verbose

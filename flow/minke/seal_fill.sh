@@ -1,0 +1,28 @@
+#!/bin/bash
+# SEAL RING AND FILL
+# Usage: seal_fill.sh FLOW_GDS OUTPUT_GDS
+# The flow's GDS gets the kit's seal ring at the die's edge, then the kit's metal and top metal fill,
+# which fills only inside the seal ring. The kit's Activ and GatPoly fill is left out: on a die of this
+# size it does not finish in useful time.
+set -euo pipefail
+
+flow_gds=$1
+output_gds=$2
+
+# DIE
+# The seal ring cell takes the die's height as its width.
+die_width=4340
+die_height=2772
+
+export PDK=ihp-sg13g2
+export KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
+scripts=$KLAYOUT_PATH/tech/scripts
+sealed_gds=${output_gds%.gds}_sealed.gds
+
+# SEAL RING
+klayout -n sg13g2 -zz -r $scripts/sealring.py \
+  -rd width=$die_height -rd height=$die_width -rd input=$flow_gds -rd output=$sealed_gds
+
+# FILL
+klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$output_gds -rd no_activ $sealed_gds
+rm -f $sealed_gds
