@@ -71,9 +71,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[string match Top* $layer]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [string match Top* [$layer getName]]} {
         lappend high [$net getName]
         break
       }
@@ -163,6 +165,20 @@ if {![llength $macros]} {
       "[$macro getName]: [llength $inside] cells within [dict get $target halo_um] um [lrange $inside 0 2]"
   }
 }
+
+# ROWS
+# A row that crosses a macro carries supply rails across the macro's own.
+set crossing {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set edge [$macro getBBox]
+    if {[$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin] && [$box yMin] < [$edge yMax] && [$box yMax] > [$edge yMin]} {
+      lappend crossing "[$row getName]/[$macro getName]"
+    }
+  }
+}
+result [expr {![llength $crossing]}] "rows" "[llength $crossing] rows cross a macro [lrange $crossing 0 2]"
 
 # MACRO ORIENTATION
 foreach macro $macros {
