@@ -79,9 +79,9 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	@mkdir -p $(stamps)
 	@files=$$$$($(call orfs,$(1)) $(addprefix print-,$($(2)_files)) | sed 's/^[A-Z_]*://' | tr ' ' '\n' \
 	  | grep . | sort -u); \
-	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.tcl' $$$$files /dev/null | $(sourced_files)); \
-	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.tcl' $$$$files $$$$library /dev/null | $(sourced_files)); \
-	hash=$$$$(cat flow/$(1)/config.mk $$$$files $$$$library $($(2)_scripts) \
+	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files /dev/null | $(sourced_files)); \
+	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files $$$$library /dev/null | $(sourced_files)); \
+	hash=$$$$(cat flow/$(1)/config.mk $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
 	  $(if $($(2)_after),$(stamps)/$($(2)_after)) | sha256sum | cut -c1-64); \
 	if [ "$$$$hash" = "$$$$(cat $(stamps)/$(2) 2>/dev/null)" ] && [ -e $(results)/$($(2)_output) ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
@@ -95,13 +95,27 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 endef
 
 stage_command = $(call orfs,$(1)) $(2)
+block_command = $(if $(minke_$(2)_command),$(if $(filter minke,$(1)),$(minke_$(2)_command)))
 synth_command = $(call stage_command,$(1),$(synth_steps))
 floorplan_command = $(call stage_command,$(1),$(floorplan_steps))
 global_place_command = $(call stage_command,$(1),$(global_place_steps))
 place_command = $(call stage_command,$(1),$(place_steps))
 cts_command = $(call stage_command,$(1),$(cts_steps))
-route_command = $(call stage_command,$(1),$(route_steps))
-final_command = $(call stage_command,$(1),$(final_steps))
+route_command = $(or $(call block_command,$(1),route),$(call stage_command,$(1),$(route_steps)))
+final_command = $(or $(call block_command,$(1),final),$(call stage_command,$(1),$(final_steps)))
+
+# The top's global route repairs setup at the slow corner alone, and hold_fix.tcl then repairs hold with
+# the fast corner alone: with both loaded, the readout clock takes the slow corner's latency up to its
+# divider at the fast corner too, and hold repair pads paths that need nothing.
+minke_route_command = $(call orfs,minke) CORNERS=slow do-5_1_grt && \
+  $(call orfs,minke) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/minke/hold_fix.tcl RUN_LOG_NAME_STEM=5_1_hold_fix && \
+  $(call orfs,minke) do-5_2_route do-5_3_fillcell do-5_route
+minke_route_scripts := flow/minke/hold_fix.tcl
+
+# The top's GDS then gets the seal ring and fill (seal_fill.sh); sign-off reads that one.
+minke_final_command = $(call orfs,minke) $(final_steps) && \
+  flow/minke/seal_fill.sh $(call results,minke)/6_final.gds $(call results,minke)/6_final_sealed.gds
+minke_final_scripts := flow/minke/seal_fill.sh
 
 # Each corner's view is written in a session of its own: with several corners loaded, the fast view
 # would take the slow corner's clock-to-output and hide hold misses at the top.
@@ -152,11 +166,12 @@ check-floorplan:
 include flow/checks.mk
 
 # TESTS
-# The testbench under sign-off, with the mutants unless MUTANTS=0.
+# The testbench under sign-off with its coverage, which CI holds from RTL freeze on, and the mutants
+# unless MUTANTS=0.
 MUTANTS ?= 1
 .PHONY: test
 test:
-	signoff run signoff/minke.toml --only lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+	signoff run signoff/minke.toml --only lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 comma := ,
 

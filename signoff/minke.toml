@@ -1,5 +1,7 @@
 include = "signoff/minke.limits.toml"
 design = "designs/minke.json"
+# The decks read a 4.3 x 2.8 mm die with fill; every tool gets four times its usual time.
+patience = 4
 
 # The lane's views; CI, which takes the lane only through placement, points this at views of that database.
 [vars]
@@ -8,7 +10,8 @@ lane_views = "build/twlane/results/ihp-sg13g2/twlane/base"
 [files]
 synth = "build/minke/results/ihp-sg13g2/minke/base/1_2_yosys.v"
 odb = "build/minke/results/ihp-sg13g2/minke/base/6_final.odb"
-gds = "build/minke/results/ihp-sg13g2/minke/base/6_final.gds"
+# The flow's GDS with the seal ring and fill (flow/minke/seal_fill.sh).
+gds = "build/minke/results/ihp-sg13g2/minke/base/6_final_sealed.gds"
 
 [[mode]]
 name = "func"
@@ -48,6 +51,13 @@ lef = "$lane_views/twlane.lef"
 gds = "build/twlane/results/ihp-sg13g2/twlane/base/6_final.gds"
 lib = { slow = "$lane_views/twlane_slow.lib", typical = "$lane_views/twlane_typ.lib", fast = "$lane_views/twlane_fast.lib" }
 report = "build/signoff/twlane/report.json"
+
+# BOARD LOADS
+# Each output pad drives the board's 10 pF, which the specification sets for every output, beyond the
+# pads' own Liberty limits (2.1 to 6.5 pF and 1.2 ns); their tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_rd_data_*/pad", "u_pad_rd_valid/pad", "u_pad_rd_clk/pad", "u_pad_trip_*/pad", "u_pad_ring_out/pad", "u_pad_scan_out_*/pad"]
+reason = "output pads drive the 10 pF board load of the specification, inside the range of their delay tables but over the pads' own capacitance and slew limits"
 
 # CROSSINGS
 [[crossing]]

@@ -10,8 +10,13 @@ export FLOW_LIB = $(PROJECT_HOME)/flow/lib
 # The lane is a hardened block, read here as its abstract and timing views.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(filter-out $(PROJECT_HOME)/rtl/twlane%,$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
-export SDC_FILE = $(BLOCK_HOME)/func.sdc
+# The flow repairs against the functional constraints with the test controls free and shift's hold budgets
+# added (flow.sdc); sign-off reads the two modes' own files.
+export SDC_FILE = $(BLOCK_HOME)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+# The flow reads synthesis's clock period out of SDC_FILE, which here only sources the functional file, so
+# the core clock's period is given here, in picoseconds as the platform converts it.
+export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 # MACROS
 # The platform adds the pad views to these lists once FOOTPRINT_TCL is set. The kit's SRAM views give the
@@ -79,6 +84,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
+# The flow's estimates ran under the extracted slew and load: repair buffers over their load by up to 33%,
+# SRAM read pins up to 12% over 64 fF, and slews a few percent over the limits (run 006). Repair aims 20%
+# inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
 # The lane array and the macro rows leave wide areas without rows, so a repair buffer that lands inside
@@ -89,7 +99,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 800}
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
 
 # ROUTING AND FINISH
 # The hook before global routing sets the layers' capacity and guards the lanes' pins against antennas;

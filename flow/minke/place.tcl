@@ -1,5 +1,42 @@
 source $::env(BLOCK_HOME)/scan.tcl
 
+# TIE CELLS
+# The flow gives each constant load its own tie cell before the macros are placed, and global placement
+# then left 296 of them over 100 um from their load (up to 2.8 mm, run 006), so the SRAMs' BIST pins
+# missed their slew limit. Each tie cell moves onto its loads' centre; detailed placement legalizes it.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[[$load getInst] getBBox] getBox] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads} {
+    $inst setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
+    incr moved
+  }
+}
+utl::info FLW 943 "Moved $moved tie cells onto their loads."
+
 # SCAN CHAINS
 # Lane segments already run from scan_in to scan_out: lanes 0 and 1 in chain 0, lanes 2 and 3 in chain 1,
 # lane 4 in chain 2 and lane 5 in chain 3. The top's flops go in front of them, dealt so that the four

@@ -5,15 +5,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# SCAN ENABLE
-# The functional constraints hold scan_en at 0, so no repair before this buffered its net, which reaches
-# every scan flop from one pad (a slew of 155 ns at the slow corner). The net is repaired here with the
-# constant lifted; the antenna check also stalls on it unbuffered.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
 # LANE PINS
 # The lane's abstract carries no antenna values, so the antenna check can't see the gates behind its pins.
 # A diode goes beside each lane input, and beside each gate that a lane output drives.

@@ -37,5 +37,11 @@ set_max_capacitance 0.064 [get_pins -of_objects $sram_cells -filter "direction =
 set shift_inputs [get_ports {smp_data* smp_frame smp_valid pps rd_ready ring_in scan_in*}]
 set_input_delay -clock clk -max 10.0 $shift_inputs
 set_input_delay -clock clk -min 0.0 $shift_inputs
-set_output_delay -clock clk -max 10.0 [all_outputs]
-set_output_delay -clock clk -min 0.0 [all_outputs]
+set shift_outputs [get_ports {rd_data* rd_valid ring_out trip* scan_out*}]
+set_output_delay -clock clk -max 10.0 $shift_outputs
+set_output_delay -clock clk -min 0.0 $shift_outputs
+
+# In shift the forwarded readout clock is clk inverted (the readout clock mux passes the clk pin), so it
+# changes after clk's falling edge, and the tester strobes it against that edge.
+set_output_delay -clock clk -clock_fall -max 10.0 [get_ports rd_clk]
+set_output_delay -clock clk -clock_fall -min 0.0 [get_ports rd_clk]

@@ -1,0 +1,73 @@
+# CLOCK LEAVES
+# The tree builder clusters sinks by count, and a few clusters take sinks far from their buffer: in run
+# 006 a leaf buffer beside the readout pads drove the readout reset synchronizer 1 mm away, and 20 clock
+# pins had a slew over 150 ps at the typical corner (up to 470 ps), lane and SRAM clock pins among them.
+# Each sink more than 400 um from the driver of its clock net gets a buffer among its neighbours, one
+# buffer for the sinks within 150 um of each other. Timing repair and legalization follow in the library
+# step.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 400]
+set radius [ord::microns_to_dbu 150]
+set ::leaf_buffers 0
+
+proc is_tree_buffer {inst} {
+  return [string match *clkbuf* [$inst getName]]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![is_tree_buffer [$driver getInst]] && ![string match *max_length* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [is_tree_buffer [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $group]
+    set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_leaf_near_$::leaf_buffers -net_name clknet_leaf_near_$::leaf_buffers
+    incr ::leaf_buffers
+  }
+}
+utl::info FLW 944 "Added $::leaf_buffers clock buffers beside sinks far from their tree buffer."
+
+source $::env(FLOW_LIB)/post_cts.tcl
