@@ -8,6 +8,8 @@ module bus_station #(
   output logic [WIDTH-1:0] q
 );
 
+  // Kept apart from any station with the same input, which placement puts elsewhere.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q <= '0;
