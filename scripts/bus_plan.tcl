@@ -357,7 +357,8 @@ foreach row $rows {
     foreach station $stations {
       lassign [walk $sources [list regs $station]] reached used
       if {[llength $reached] == 0} {
-        lappend notes "no station $station on the path"
+        set present [llength [lsort -unique [lmap iterm [sources_of [list regs $station]] {$iterm getInst}]]]
+        lappend notes "no station $station on the path ($present registers of that name in the netlist)"
         continue
       }
       incr count
@@ -427,8 +428,10 @@ dict for {bus unused} $paths {
 
 # MULTICYCLE EXCEPTIONS
 # Each mode's constraints as the timer reads them. A multicycle path that names a bus register or one
-# of its nets, or names clocks alone, covers a bus.
+# of its nets, or names clocks alone, covers a bus. The timer keeps the constraints of the modes read
+# before, so an exception written again for a later mode is counted once.
 set exceptions 0
+set seen {}
 set members {}
 dict for {bus names} $bus_instances {
   foreach name $names {
@@ -445,9 +448,10 @@ foreach sdc $sdc_files {
   set text [string map [list "\\\n" " "] [read $channel]]
   close $channel
   foreach line [split $text \n] {
-    if {![string match set_multicycle_path* $line]} {
+    if {![string match set_multicycle_path* $line] || [dict exists $seen $line]} {
       continue
     }
+    dict set seen $line 1
     set objects [regexp -all -inline {get_(cells|pins|nets|ports) \{([^\}]*)\}} $line]
     set covered [expr {[llength $objects] == 0 ? "every bus of its clocks" : ""}]
     foreach {match kind name} $objects {

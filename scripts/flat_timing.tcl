@@ -4,14 +4,27 @@ proc finish {status message} {
 }
 
 # A driver that the parasitics miss counts only where its net has a load. The clock tree's dummy loads
-# drive nothing.
+# drive nothing. An input port's net that ends on pad cells alone has no wire, because each pad cell abuts
+# its bond pad.
 proc loaded {name} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    if {$net eq "" || $net eq "NULL"} {
+      return 1
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![string match sg13g2_IOPad* [get_property [get_cells -of_objects $load] ref_name]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     return 1
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0}]
@@ -65,8 +78,8 @@ if {[catch {
     }
   }
   puts "FLAT_TIMING $mode $corner annotation: $missed loaded drivers without parasitics, $partial partially annotated"
-  if {$missed > 0} {
-    finish ERROR "$missed loaded drivers have no parasitics"
+  if {$missed > 0 || $partial > 0} {
+    finish ERROR "$missed loaded drivers have no parasitics, $partial are partially annotated"
   }
 
   # CONSTRAINTS

@@ -96,6 +96,9 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # An arrival asked for before the timer has run crashes this OpenROAD, so the timing is found first.
+  sta::find_timing 1
 } message]} {
   finish $message
 }
