@@ -106,16 +106,20 @@ final_command = $(or $(call block_command,$(1),final),$(call stage_command,$(1),
 
 # The top's global route repairs setup at the slow corner alone, and hold_fix.tcl then repairs hold with
 # the fast corner alone: with both loaded, the readout clock takes the slow corner's latency up to its
-# divider at the fast corner too, and hold repair pads paths that need nothing.
+# divider at the fast corner too, and hold repair pads paths that need nothing. Two more rounds repair
+# hold in shift, at the slow and the fast corner, from the shift constraints alone.
+hold_fix = $(call orfs,minke) run RUN_SCRIPT=$(CURDIR)/flow/minke/hold_fix.tcl
 minke_route_command = $(call orfs,minke) CORNERS=slow do-5_1_grt && \
-  $(call orfs,minke) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/minke/hold_fix.tcl RUN_LOG_NAME_STEM=5_1_hold_fix && \
+  $(hold_fix) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fix && \
+  $(hold_fix) CORNERS=slow HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_slow && \
+  $(hold_fix) CORNERS=fast HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_fast && \
   $(call orfs,minke) do-5_2_route do-5_3_fillcell do-5_route
-minke_route_scripts := flow/minke/hold_fix.tcl
+minke_route_scripts := flow/minke/hold_fix.tcl flow/minke/shift.sdc
 
 # The top's GDS then gets the seal ring and fill (seal_fill.sh); sign-off reads that one.
 minke_final_command = $(call orfs,minke) $(final_steps) && \
   flow/minke/seal_fill.sh $(call results,minke)/6_final.gds $(call results,minke)/6_final_sealed.gds
-minke_final_scripts := flow/minke/seal_fill.sh
+minke_final_scripts := flow/minke/seal_fill.sh flow/minke/fill_feol.py
 
 # Each corner's view is written in a session of its own: with several corners loaded, the fast view
 # would take the slow corner's clock-to-output and hide hold misses at the top.

@@ -4,14 +4,16 @@ design = "designs/minke.json"
 patience = 4
 
 # The lane's views; CI, which takes the lane only through placement, points this at views of that database.
+# The top's results may be a copy of a run's, kept apart while the next run builds.
 [vars]
 lane_views = "build/twlane/results/ihp-sg13g2/twlane/base"
+results = "build/minke/results/ihp-sg13g2/minke/base"
 
 [files]
-synth = "build/minke/results/ihp-sg13g2/minke/base/1_2_yosys.v"
-odb = "build/minke/results/ihp-sg13g2/minke/base/6_final.odb"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
 # The flow's GDS with the seal ring and fill (flow/minke/seal_fill.sh).
-gds = "build/minke/results/ihp-sg13g2/minke/base/6_final_sealed.gds"
+gds = "$results/6_final_sealed.gds"
 
 [[mode]]
 name = "func"

@@ -3,11 +3,23 @@
 # both corners loaded, the readout clock takes the slow corner's latency up to its divider at the fast one
 # too, and the flow's own hold repair pads paths that the fast corner alone does not need. The repairer
 # leaves a few scan links between distant clock leaves; a delay cell goes in front of each such load pin.
+# With HOLD_FIX_SDC, the session reads that mode's constraints alone (shift.sdc after the functional
+# round): in shift every domain takes its clock through the clk tree and its own, which the flow's
+# constraints cannot show, so the shift round pads the scan inputs and links for it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+if {[info exists ::env(HOLD_FIX_SDC)]} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set sdc_files $::env(HOLD_FIX_SDC)
+} else {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  set sdc_files $::env(FLOW_SDC)
+}
+set prefix [expr {[info exists ::env(HOLD_FIX_SDC)] ? "shift_hold_delay" : "hold_delay"}]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-foreach sdc_file $::env(FLOW_SDC) {
+foreach sdc_file $sdc_files {
   source $sdc_file
 }
 set_propagated_clock [all_clocks]
@@ -32,7 +44,7 @@ for {set round 0} {$round < 3} {incr round} {
     set pin [get_property $path_end endpoint]
     set slack [get_property $path_end slack]
     set cell [expr {$slack < $margin - 0.12 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name "hold_delay_$count" -net_name "hold_delay_net_$count"
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name "${prefix}_$count" -net_name "${prefix}_net_$count"
     incr count
   }
 }

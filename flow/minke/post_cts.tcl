@@ -70,4 +70,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 944 "Added $::leaf_buffers clock buffers beside sinks far from their tree buffer."
 
-source $::env(FLOW_LIB)/post_cts.tcl
+# TIMING AFTER THE TREE
+# As in the library's post_cts.tcl, but setup alone: with both corners loaded, the readout clock takes the
+# slow corner's latency up to its divider at the fast corner too, and hold repair here inserted 2,159
+# buffers on 375 endpoints (run 008). Hold is repaired at global route with one corner at a time.
+set ::clock_tree_built 1
+foreach sdc_file $::env(FLOW_SDC) {
+  log_cmd source $sdc_file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

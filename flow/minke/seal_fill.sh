@@ -2,8 +2,8 @@
 # SEAL RING AND FILL
 # Usage: seal_fill.sh FLOW_GDS OUTPUT_GDS
 # The flow's GDS gets the kit's seal ring at the die's edge, then the kit's metal and top metal fill,
-# which fills only inside the seal ring. The kit's Activ and GatPoly fill is left out: on a die of this
-# size it does not finish in useful time.
+# which fills only inside the seal ring. The kit's Activ and GatPoly fill does not finish in useful
+# time on a die of this size, so fill_feol.py places that fill in tiles instead.
 set -euo pipefail
 
 flow_gds=$1
@@ -23,6 +23,11 @@ sealed_gds=${output_gds%.gds}_sealed.gds
 klayout -n sg13g2 -zz -r $scripts/sealring.py \
   -rd width=$die_height -rd height=$die_width -rd input=$flow_gds -rd output=$sealed_gds
 
-# FILL
-klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$output_gds -rd no_activ $sealed_gds
+# METAL FILL
+metal_gds=${output_gds%.gds}_metal.gds
+klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$metal_gds -rd no_activ $sealed_gds
 rm -f $sealed_gds
+
+# ACTIV AND GATPOLY FILL
+klayout -b -r $(dirname $0)/fill_feol.py -rd input_gds=$metal_gds -rd output_gds=$output_gds
+rm -f $metal_gds
