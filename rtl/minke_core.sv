@@ -701,15 +701,17 @@ module minke_core (
 
   // SCAN
   // Chains 0 and 1 hold two lane segments and chains 2 and 3 one each. The flow
-  // adds the top's own flops to balance them.
+  // adds the top's own flops to balance them, in front of the lanes. The way into
+  // a chain's first lane is open only in test mode, so that the lanes' scan inputs
+  // stay 0 in functional operation, before and after the flow's stitching.
   logic [3:0] chain_end;
 
-  assign lane_scan_in[0] = scan_in[0];
+  assign lane_scan_in[0] = scan_in[0] & test_mode;
   assign lane_scan_in[1] = lane_scan_out[0];
-  assign lane_scan_in[2] = scan_in[1];
+  assign lane_scan_in[2] = scan_in[1] & test_mode;
   assign lane_scan_in[3] = lane_scan_out[2];
-  assign lane_scan_in[4] = scan_in[2];
-  assign lane_scan_in[5] = scan_in[3];
+  assign lane_scan_in[4] = scan_in[2] & test_mode;
+  assign lane_scan_in[5] = scan_in[3] & test_mode;
 
   assign chain_end = {lane_scan_out[5], lane_scan_out[4], lane_scan_out[3], lane_scan_out[1]};
   assign scan_out = chain_end & {4{test_mode}};
