@@ -157,6 +157,14 @@ $(addsuffix -report,$(BLOCKS)): %-report:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl REPORT_STAGE=$$stage \
 	  RUN_LOG_NAME_STEM=report_$$stage | grep '^REPORT'
 
+# PICTURES
+# The layout of a block's final database, for runs/pictures (PICTURE names the file).
+PICTURE ?= build/$(BLOCK)_final.png
+.PHONY: picture
+picture:
+	ODB=$(call results,$(BLOCK))/6_final.odb PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/picture.tcl
+
 # CHECKS
 # CI holds the lane after global placement, sign-off both levels after detailed placement.
 BLOCK ?= twlane

@@ -376,7 +376,7 @@ of 0.150 and six lanes of 0.150 mm2) and the top's cells about 0.50 mm2 once eve
 3.97 mm2 in all. At 52% that asks for a core of 7.63 mm2, 2,085 um high over its 3,660 um, which also
 holds the 2,069 um that the rows need (strip 200, records 40 + 627, lane array 80 + 386 + 80 + 386 + 80,
 history 191). On the 3.78 um row grid this gives a core of 3,659.5 by 2,090.3 um and a die of 4,340 by
-2,772 um. The placed top of run 003 in ``runs/`` measures 51.9% on this outline.
+2,772 um. The placed top of run 005 in ``runs/`` measures 51.9% on this outline, and the routed top of run 006 51.7%.
 
 Floorplan
 ---------

@@ -85,10 +85,10 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
 # The flow's estimates ran under the extracted slew and load: repair buffers over their load by up to 33%,
-# SRAM read pins up to 12% over 64 fF, and slews a few percent over the limits (run 006). Repair aims 20%
-# inside the limits.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# SRAM read pins up to 12% over 64 fF, and slews a few percent over the limits (run 006); with 20% inside
+# the limits, 13 pins were still up to 27% over their load (run 008). Repair aims 30% inside them.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
 # The lane array and the macro rows leave wide areas without rows, so a repair buffer that lands inside

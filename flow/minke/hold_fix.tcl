@@ -24,7 +24,8 @@ foreach sdc_file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-set margin 0.05
+# Sign-off's extraction read up to 0.065 ns less hold than this session's estimate (run 008).
+set margin 0.1
 
 # REPAIR
 detailed_placement

@@ -2,16 +2,17 @@
 # The tree builder clusters sinks by count, and a few clusters take sinks far from their buffer: in run
 # 006 a leaf buffer beside the readout pads drove the readout reset synchronizer 1 mm away, and 20 clock
 # pins had a slew over 150 ps at the typical corner (up to 470 ps), lane and SRAM clock pins among them.
+# Any buffer of the tree counts as a driver, the long-wire buffers that the tree builder adds among them
+# (run 008: one station flop 1.27 mm from such a buffer, 215 ps).
 # Each sink more than 400 um from the driver of its clock net gets a buffer among its neighbours, one
-# buffer for the sinks within 150 um of each other. Timing repair and legalization follow in the library
-# step.
+# buffer for the sinks within 150 um of each other. Timing repair and legalization follow below.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 400]
 set radius [ord::microns_to_dbu 150]
 set ::leaf_buffers 0
 
 proc is_tree_buffer {inst} {
-  return [string match *clkbuf* [$inst getName]]
+  return [string match sg13g2_buf* [[$inst getMaster] getName]]
 }
 
 foreach net [$block getNets] {
@@ -24,7 +25,7 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || ![is_tree_buffer [$driver getInst]] && ![string match *max_length* [[$driver getInst] getName]]} {
+  if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y

@@ -5,10 +5,41 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# LANE TO LANE NETS
+# A lane output that reaches other lanes runs across the array from the lane's own output cell, and with
+# the diodes below some of them reached a slew of 3.0 ns at the slow corner against 2.5 (run 008). Each
+# such net gets a buffer beside the driving pin.
+set block [ord::get_db_block]
+set lane_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "twlane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set other_lanes 0
+    foreach sink [$net getITerms] {
+      if {[$sink getInst] ne $inst && [[[$sink getInst] getMaster] getName] eq "twlane"} {
+        incr other_lanes
+      }
+    }
+    if {$other_lanes} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name lane_out_buffer_$lane_buffers -net_name lane_out_net_$lane_buffers
+      incr lane_buffers
+    }
+  }
+}
+utl::info FLW 945 "Buffered $lane_buffers lane outputs that reach other lanes."
+
 # LANE PINS
 # The lane's abstract carries no antenna values, so the antenna check can't see the gates behind its pins.
 # A diode goes beside each lane input, and beside each gate that a lane output drives.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set ::lane_diodes 0
 
