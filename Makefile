@@ -119,7 +119,7 @@ minke_route_scripts := flow/minke/hold_fix.tcl flow/minke/shift.sdc
 # The top's GDS then gets the seal ring and fill (seal_fill.sh); sign-off reads that one.
 minke_final_command = $(call orfs,minke) $(final_steps) && \
   flow/minke/seal_fill.sh $(call results,minke)/6_final.gds $(call results,minke)/6_final_sealed.gds
-minke_final_scripts := flow/minke/seal_fill.sh flow/minke/fill_feol.py
+minke_final_scripts := flow/minke/seal_fill.sh flow/minke/fill_metal.py flow/minke/fill_feol.py
 
 # Each corner's view is written in a session of its own: with several corners loaded, the fast view
 # would take the slow corner's clock-to-output and hide hold misses at the top.

@@ -1,5 +1,5 @@
 # LAYOUT PICTURE
-# The whole die of ODB, every layer, instance and net shown, written to PNG at 2 um a pixel.
+# The whole die of ODB, every layer, instance and net shown, written to PNG at 5 um a pixel.
 read_db $::env(ODB)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -8,5 +8,5 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -resolution 2.0 $::env(PNG)
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -resolution 5.0 $::env(PNG)
 exit
