@@ -147,6 +147,24 @@ twlane-placed-views: twlane-global_place
 minke-synth-placed: twlane-placed-views
 	$(call orfs,minke) LANE_VIEWS=$(PLACED_VIEWS) $(synth_steps)
 
+# ECO
+# The last misses of the routed top, mended on its database by flow/minke/eco.tcl in the flow variant eco,
+# from sign-off's parasitics of that database; then the variant's report, GDS, seal ring and fill. Sign-off
+# reads the variant with -D results=build/minke/results/ihp-sg13g2/minke/eco.
+ECO_ODB ?= $(call results,minke)/6_final.odb
+ECO_SPEF_DIR ?= build/signoff/minke/parasitics
+eco_results := build/minke/results/$(PLATFORM)/minke/eco
+
+.PHONY: minke-eco
+minke-eco:
+	mkdir -p $(eco_results)
+	$(call orfs,minke) FLOW_VARIANT=eco CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/minke/eco.tcl \
+	  ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) RUN_LOG_NAME_STEM=eco
+	for name in 6_1_fill 6_final; do cp $(dir $(ECO_ODB))6_final.sdc $(eco_results)/$$name.sdc; done
+	cp $(dir $(ECO_ODB))1_2_yosys.v $(eco_results)/1_2_yosys.v
+	$(call orfs,minke) FLOW_VARIANT=eco do-6_report do-gds
+	flow/minke/seal_fill.sh $(eco_results)/6_final.gds $(eco_results)/6_final_sealed.gds
+
 # REPORTS
 # The last database reached: final, routed or placed.
 .PHONY: $(addsuffix -report,$(BLOCKS))
@@ -194,9 +212,10 @@ ci:
 
 # SIGN-OFF
 # Both levels from an empty build: the lane to its views, then the top, each held to its floorplan
-# targets and signed off, then the project's own checks on the results. A failed check does not stop the
-# rest.
-PROJECT_CHECKS := xcheck scan_shift utilization port_skew bus_plan flat_timing
+# targets and signed off. The top's last misses are mended by the ECO from sign-off's parasitics of its
+# final database, and the ECO's result is signed off; the project's own checks then read it. A failed
+# check does not stop the rest.
+lane_results := build/twlane/results/$(PLATFORM)/twlane/base
 
 .PHONY: signoff
 signoff:
@@ -208,8 +227,13 @@ signoff:
 	signoff run signoff/twlane.toml || status=1; \
 	$(MAKE) minke-final || exit 1; \
 	$(MAKE) check-floorplan BLOCK=minke CHECK_STAGE=3_place || status=1; \
-	signoff run signoff/minke.toml || status=1; \
-	for check in $(PROJECT_CHECKS); do \
-	  scripts/$$check || status=1; \
-	done; \
+	signoff run signoff/minke.toml --only parasitics || exit 1; \
+	$(MAKE) minke-eco || exit 1; \
+	signoff run signoff/minke.toml -D results=$(eco_results) || status=1; \
+	scripts/xcheck --netlist $(eco_results)/6_final.v $(lane_results)/6_final.v || status=1; \
+	scripts/scan_shift $(eco_results)/6_final.v $(lane_results)/6_final.v || status=1; \
+	scripts/utilization $(eco_results)/6_final.odb $(lane_results)/6_final.odb || status=1; \
+	scripts/port_skew $(eco_results)/6_final.odb || status=1; \
+	scripts/bus_plan --odb $(eco_results)/6_final.odb || status=1; \
+	scripts/flat_timing || status=1; \
 	exit $$status

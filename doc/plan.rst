@@ -482,6 +482,80 @@ kept in the routed chip without multicycle exceptions.
 The register bus carries two control bits (valid and write), not the three of the first plan, because a
 unit answers with a one-cycle acknowledge and needs no other control.
 
+The routed chip against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan stays as it was frozen with the floorplan, and the routed top does not keep it. The bus-plan check
+(``scripts/bus_plan``) on run 010 measures each bus from its first register through its stations to its
+far end, pin to pin, and the share of its routed wire off the planned layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - length (plan)
+     - stations (plan)
+     - off the planned layers
+   * - sample word
+     - 1.75 mm (1.8)
+     - 0 (none)
+     - 15.4%
+   * - set to lanes
+     - 2.66 mm (1.6)
+     - 2 (2)
+     - 12.9%
+   * - record write
+     - 2.85 mm (1.7)
+     - 1 (2)
+     - 41.7%
+   * - record read
+     - 2.06 mm (2.0)
+     - 2 (2)
+     - 40.4%
+   * - history
+     - 2.05 mm (1.8)
+     - 1 (1 per pair)
+     - 17.3%
+   * - lane reports
+     - 2.38 mm (1.5)
+     - 1 (1)
+     - 8.0%
+   * - time
+     - 1.49 mm (1.2)
+     - 1 (1)
+     - 21.5%
+   * - set strobe to the time base
+     - 0.36 mm (2.0)
+     - 0 (none)
+     - 46.9%
+   * - register bus, out and back
+     - 2.59 and 2.56 mm (3.3)
+     - 3 and 3 (about one per mm)
+     - 12.8% and 7.5%
+
+The causes, as read from run 010's database:
+
+* Placement does not follow the bands. Nothing binds a unit or a station to its place in the floorplan, and
+  global placement pulls the sample side and the set hand-over towards the logic that reads them:
+  ``smp_rx`` sits at about (2,217, 1,341) um and ``set_cdc`` at (2,276, 1,464) um in the logic band, not in
+  the strip under the sample pads, and the set-top station beside ``set_cdc`` rather than at the channel
+  top. The sample word therefore runs 1 mm north from its pads, and the set reaches the lanes over 2.66 mm.
+* Even placed as planned, the set bus could not keep 1.6 mm: from the channel bottom to lane 0's pins the
+  floorplan's own distances (the channel about 0.8 mm tall, the lane array 1.24 mm wide) add to at least
+  2.4 mm.
+* The flow routes every signal on Metal2 to Metal5, and the global router picks the layer by congestion.
+  OpenROAD sets routing layers for the whole design, not for a net, so no bus keeps to a planned layer
+  range.
+* The record write bus has one station, in the strip at (2,218, 562) um, where the plan asks one in each
+  half of the strip; the RTL was written with one.
+
+Every bus meets functional setup and hold at every corner in the sign-off of run 010 without a multicycle
+exception (none stands in either mode's constraints), so none of these misses costs a cycle and the trip
+latency stays 16. Keeping
+the plan would take placement regions for the strip units and the stations, a second record write
+station in the RTL, and per-net layer ranges that the router does not offer; the miss stands in
+``signoff/pending`` and the README.
+
 Power
 -----
 
@@ -542,3 +616,20 @@ Budgets
      - 52% of the core, lanes counted as macros
    * - IR drop
      - 2.5% top, 0.5% lane
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a98de0. The last two changes before the freeze came from the routed top's
+reports:
+
+* Every bus station keeps its own register (commit 77e6fb1). Synthesis had merged the record write station
+  into the set-top station, whose input is the same set, so the record write bus had no station of its
+  own (bus-plan check on run 006).
+* The way into each chain's first lane passes only in test mode (commit 2a98de0). The flow stitches the
+  top's flops in front of the lanes, so the lanes' scan inputs differed between the synthesised and the
+  final netlist (sign-off's equivalence check on run 008).
+
+From the freeze on, a change to ``rtl/`` names in its commit the report, review finding or failing test
+that calls for it, and CI holds the testbench's runs, their coverage and the mutants on every commit
+(``make test``).
