@@ -153,16 +153,17 @@ minke-synth-placed: twlane-placed-views
 # reads the variant with -D results=build/minke/results/ihp-sg13g2/minke/eco.
 ECO_ODB ?= $(call results,minke)/6_final.odb
 ECO_SPEF_DIR ?= build/signoff/minke/parasitics
-eco_results := build/minke/results/$(PLATFORM)/minke/eco
+ECO_VARIANT ?= eco
+eco_results := build/minke/results/$(PLATFORM)/minke/$(ECO_VARIANT)
 
 .PHONY: minke-eco
 minke-eco:
 	mkdir -p $(eco_results)
-	$(call orfs,minke) FLOW_VARIANT=eco CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/minke/eco.tcl \
+	$(call orfs,minke) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/minke/eco.tcl \
 	  ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) RUN_LOG_NAME_STEM=eco
 	for name in 6_1_fill 6_final; do cp $(dir $(ECO_ODB))6_final.sdc $(eco_results)/$$name.sdc; done
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(eco_results)/1_2_yosys.v
-	$(call orfs,minke) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,minke) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	flow/minke/seal_fill.sh $(eco_results)/6_final.gds $(eco_results)/6_final_sealed.gds
 
 # REPORTS

@@ -72,9 +72,39 @@ the run used.
      - 0
      - 0 router, 6 shorts
      - 51.7%
+   * - 008
+     - minke
+     - final, sign-off without DRC
+     - +0.205 func, +2.085 shift
+     - 0
+     - -0.015 func (fast), -1.879 shift (slow)
+     - 0
+     - 0 router, no short
+     - 621,537 um2
+   * - 010
+     - minke
+     - final, sign-off stopped in DRC
+     - met in both modes
+     - 0
+     - met in func; -0.098 shift (fast), 9 endpoints
+     - 0
+     - 0 router
+     - 51.63%
+   * - 011
+     - minke, ECO on 010
+     - final, full sign-off
+     - +1.079 (flat timing, func slow)
+     - 0
+     - +0.054 (flat timing, shift fast)
+     - 0
+     - see run record
+     - 51.6%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
 the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incremental-quantity path was
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
+
+Run 008 used the RTL of commit 77e6fb1, runs 010 and 011 the frozen RTL of commit 2a98de0; each used the
+flow scripts of the commit that its record names.

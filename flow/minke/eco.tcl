@@ -112,7 +112,17 @@ foreach net $touched {
 utl::info FLW 947 "Routing [llength $touched] nets again."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# The nets routed again are not guarded like the flow's (run 011: three new nets up to a ratio of 954),
+# so diodes are added and the nets routed again, as the flow's detailed route does.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
