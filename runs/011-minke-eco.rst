@@ -17,12 +17,35 @@ every clock is clk, so the two corners load without the readout clock's mix of l
 Sign-off of run 011, every check (``signoff run signoff/minke.toml -D
 results=build/minke/results/ihp-sg13g2/minke/eco --record``)::
 
-RESULTS011
+    PASS  lock design size bench placement structure crossings parasitics grid corners coverage
+          constrained sdc exceptions macros power ir mutants
+    PASS  equiv slack clocks routing gatesim rtl lvs, but for the rows of signoff/pending of run 006,
+          which nothing fails any more
+    FAIL  antenna      3 nets break an antenna rule: scan_in_core[2] on Metal3 at wire16208/A (ratio
+                       953.87, at most 200.00), u_core/lane_read_data[91] on Metal3 at wire16207/A (447.30),
+                       u_core/u_iq_path.u_history/net16185 on Metal3 at _1133_/A2 (321.33)
+    OPEN  electrical   4 pins over capacitance at slow, worst wire16190/X 362.4 fF, then
+                       u_core/u_rec_capture/place11316/X 343.7 fF (at most 300)
+    drc                still running when this record was written (the density deck alone takes over an hour)
+    IR drop 0.41% VDD and 0.45% VSS (at most 2.5%)
 
 Sign-off of run 012, every check but drc, bench, coverage, mutants, goals, faults and record, which round
 two does not touch or which run 011 ran (``-D results=build/minke/results/ihp-sg13g2/minke/eco2``)::
 
-RESULTS012
+    PASS  lock design size structure placement crossings antenna grid parasitics corners macros
+          constrained exceptions sdc
+    PASS  equiv slack clocks, but for the rows of signoff/pending of run 006
+    OPEN  electrical   3 pins over capacitance at slow: u_core/u_rec_capture/place11316/X 343.7 fF,
+                       u_core/u_rec_capture/place11320/X 341.7 fF, u_core/u_set_cdc/set_data[82]/Q
+                       301.3 fF (at most 300)
+
+    setup  func +1.079 slow, +2.255 typical, +2.397 fast; shift +2.080 slow, +5.125 typical, +6.582 fast
+    hold   func +0.317 slow, +0.174 typical, +0.064 fast; shift +0.311 slow, +0.157 typical, +0.054 fast
+
+This partial run was stopped in LVS to give its cores to the full sign-off of run 012's database
+(``signoff run signoff/minke.toml -D results=build/minke/results/ihp-sg13g2/minke/eco2 --record``), whose
+first 25 checks gave the same lines, with equiv, antenna, slack and clocks passing outright under the
+new ``signoff/pending``.
 
 Flat timing of both levels' final netlists and sign-off's parasitics of run 011 (``scripts/flat_timing
 --top build/signoff/minke-011``), six lanes each with its own SPEF::
