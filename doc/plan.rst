@@ -376,7 +376,13 @@ of 0.150 and six lanes of 0.150 mm2) and the top's cells about 0.50 mm2 once eve
 3.97 mm2 in all. At 52% that asks for a core of 7.63 mm2, 2,085 um high over its 3,660 um, which also
 holds the 2,069 um that the rows need (strip 200, records 40 + 627, lane array 80 + 386 + 80 + 386 + 80,
 history 191). On the 3.78 um row grid this gives a core of 3,659.5 by 2,090.3 um and a die of 4,340 by
-2,772 um. The placed top of run 005 in ``runs/`` measures 51.9% on this outline, and the routed top of run 006 51.7%.
+2,772 um. The placed top of run 005 in ``runs/`` measures 51.9% on this outline, and the routed top of run
+006 51.7%.
+
+The routed top of run 010 (the frozen RTL) measures 606,790 um2 of cells and 3,342,600 um2 of macros by
+``scripts/utilization``, 3.949 mm2 in all. At 52% that asks for a core of 7.595 mm2, 2,075 um high over
+its 3,660 um, which the 2,090 um core holds: run 010 measures 51.63%. The outline stands at 4,340 by
+2,772 um.
 
 Floorplan
 ---------
