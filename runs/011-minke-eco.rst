@@ -26,7 +26,10 @@ results=build/minke/results/ihp-sg13g2/minke/eco --record``)::
                        u_core/u_iq_path.u_history/net16185 on Metal3 at _1133_/A2 (321.33)
     OPEN  electrical   4 pins over capacitance at slow, worst wire16190/X 362.4 fF, then
                        u_core/u_rec_capture/place11316/X 343.7 fF (at most 300)
-    drc                still running when this record was written (the density deck alone takes over an hour)
+    drc                density deck: nothing; the maximal deck's rules of extra5: M2.d 423 and M3.d 33
+                       (minimum area, stubs inside the lanes), Slt.c.TM1 3 and Slt.c.TM2 4 (straps at the
+                       pads without slits); extra1 to extra3 nothing; the rest had not finished when this
+                       record was written
     IR drop 0.41% VDD and 0.45% VSS (at most 2.5%)
 
 Sign-off of run 012, every check but drc, bench, coverage, mutants, goals, faults and record, which round

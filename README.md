@@ -36,7 +36,8 @@ Closed:
 - The full RTL of both levels at full size, frozen at commit 2a98de0; the specification (doc/plan.rst,
   doc/interface.rst), the review table (doc/design_review.rst) and the integration notes.
 - The self-checking top-level testbench with its reference model: ten runs, all passing; mutants 27 of
-  30 (19 of 20 in control logic), 99.4% line and 98.3% branch coverage. `make test`, which CI runs,
+  30 caught (19 of 20 in control logic) on the frozen RTL; 99.4% line and 98.3% branch coverage when
+  last measured (run 007), and the coverage check passes on the frozen RTL. `make test`, which CI runs,
   holds bench, coverage and mutants from RTL freeze on.
 - The lane `twlane`: SIGNOFF PASS with every check, on the frozen RTL (the lane's RTL and GDS have not
   changed since run 003).
@@ -48,7 +49,7 @@ Closed:
 - Sign-off of the top after the ECO (runs 011 and 012): setup and hold in both modes at every corner,
   clocks (tree, slew and port skew), routing, antennas, LVS, IR drop, power, equivalence with the
   synthesised netlist and the RTL, gate-level simulation, crossings, structure, constraints and
-  exceptions, bench, coverage and mutants all pass.
+  exceptions, bench, coverage and mutants all pass; so do the density rules of the DRC deck.
 - The own checks on the routed top: four-state simulation of the final netlist (xcheck PASS, no control
   output unknown), scan shift through every chain of the final netlist (PASS), utilization (PASS),
   flat timing of both levels' netlists and parasitics (PASS: worst setup +1.079 ns func slow, worst
@@ -57,7 +58,11 @@ Closed:
 Open (see signoff/pending, runs/ and doc/plan.rst):
 - Three output pins over their load at the slow corner after the ECO (run 012, `signoff/pending`): two
   placement buffers in the record strip (344 and 342 fF) and one set register (301 fF), against 300 fF.
-- DRC: the kit deck on the sealed and filled GDS of run 011 had not finished when this README was written.
+- DRC (run 011, `signoff/pending`): metal, Activ and GatPoly density pass with the own fill; open are 423
+  Metal2 and 33 Metal3 minimum-area findings on small stubs inside the lanes (the lane's own DRC passes
+  them, and read here they merge with their via pads to 0.1459 um2 against 0.144; the cause in the top's
+  check is not found yet), and 7 TopMetal slit findings on the supply straps at the pads, which are wider
+  than 30 um. The deck's last parts had not finished when this README was written.
 - Bus plan: the routed chip does not keep the frozen plan (run 010, doc/plan.rst "The routed chip against
   the plan"): placement pulls `smp_rx`, `set_cdc` and the stations towards the logic, the set bus cannot be
   1.6 mm on this floorplan, and the router gives no layer range per net.
