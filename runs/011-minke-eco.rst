@@ -26,11 +26,13 @@ results=build/minke/results/ihp-sg13g2/minke/eco --record``)::
                        u_core/u_iq_path.u_history/net16185 on Metal3 at _1133_/A2 (321.33)
     OPEN  electrical   4 pins over capacitance at slow, worst wire16190/X 362.4 fF, then
                        u_core/u_rec_capture/place11316/X 343.7 fF (at most 300)
-    drc                density deck: nothing; the maximal deck's rules of extra5: M2.d 423 and M3.d 33
-                       (minimum area, stubs inside the lanes), Slt.c.TM1 3 and Slt.c.TM2 4 (straps at the
-                       pads without slits); extra1 to extra3 nothing; the rest had not finished when this
-                       record was written
-    IR drop 0.41% VDD and 0.45% VSS (at most 2.5%)
+    OPEN  drc          66 markers on the supply straps at the pads: Slt.c.TM1 3, Slt.c.TM2 4 (TopMetal
+                       wider than 30 um without slits), TM1.b 1, TM2.bR 3, TV2.a 18, TV2.b 37; the
+                       lanes are black boxes to the top's DRC (they pass in their own run)
+    FAIL  levels       the pending row of run 006, which nothing fails any more
+    PASS  goals        trip latency 16, spread 0, 90 cycles per set, no set lost
+    IR drop 0.41% VDD and 0.45% VSS (at most 2.5%); power 59.347 mW; figures written to runs/signoff.csv
+    SIGNOFF FAIL minke: 19 passed; failed only on run 006's stale pending rows and the antenna misses above
 
 Sign-off of run 012, every check but drc, bench, coverage, mutants, goals, faults and record, which round
 two does not touch or which run 011 ran (``-D results=build/minke/results/ihp-sg13g2/minke/eco2``)::

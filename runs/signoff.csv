@@ -1,4 +1,22 @@
 name,figure,value
+minke,bench_cycles_per_set,90
+minke,bench_sets_lost,0
+minke,bench_trip_latency,16
+minke,bench_trip_latency_spread,0
+minke,cell_area_um2,607532
+minke,core_area_um2,7.64964e+06
+minke,die_area_um2,1.20305e+07
+minke,excepted_endpoints,398
+minke,exceptions,17
+minke,hold_slack_ns,0.053912
+minke,max_delays_ns,11.111
+minke,period_ns,11.111
+minke,power_mw,59.347
+minke,setup_slack_ns,1.0786
+minke,synth_cells,28275
+minke,timed_endpoints,23722
+minke,trip_latency_range,0
+minke,wire_length_um,3.29324e+06
 twlane,bench_cycles_per_set,90
 twlane,bench_sets_lost,0
 twlane,bench_trip_latency,16

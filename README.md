@@ -26,7 +26,7 @@ listed below and in `signoff/pending`. RTL freeze is at commit 2a98de0 (doc/plan
 | torque step | one cycle | one cycle (integrator add, pickup compare and supervision in the same register stage) | RTL, 49fba3b |
 | utilization | 52% | top 51.63% routed (scripts/utilization); lane 62.3% | run 010 |
 | static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.029%; top 0.41% VDD, 0.45% VSS: at most 0.48% in all | run 003 (lane), run 011 |
-| power | (none) | about 59 mW on the workload at typical (the top's cells 41.7 mW and six lanes at 2.94 mW each) | run 011 |
+| power | (none) | 59.3 mW on the workload at typical, six lanes at 2.94 mW each included | run 011 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
 | bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 9 of 9 buses miss on length or layers (doc/plan.rst); no multicycle exception, functional timing met | run 010 |
 
@@ -58,11 +58,10 @@ Closed:
 Open (see signoff/pending, runs/ and doc/plan.rst):
 - Three output pins over their load at the slow corner after the ECO (run 012, `signoff/pending`): two
   placement buffers in the record strip (344 and 342 fF) and one set register (301 fF), against 300 fF.
-- DRC (run 011, `signoff/pending`): metal, Activ and GatPoly density pass with the own fill; open are 423
-  Metal2 and 33 Metal3 minimum-area findings on small stubs inside the lanes (the lane's own DRC passes
-  them, and read here they merge with their via pads to 0.1459 um2 against 0.144; the cause in the top's
-  check is not found yet), and 7 TopMetal slit findings on the supply straps at the pads, which are wider
-  than 30 um. The deck's last parts had not finished when this README was written.
+- DRC (run 011, `signoff/pending`): 66 markers, all on the supply straps that join the VDD and VSS pads
+  to the core ring (`flow/minke/pad_straps.tcl`): TopMetal1 and TopMetal2 straps wider than 30 um with no
+  slits, TopMetal spacing, and TopVia2 size and spacing. Density (metal, Activ, GatPoly), the front-end,
+  well and lower-metal rules pass.
 - Bus plan: the routed chip does not keep the frozen plan (run 010, doc/plan.rst "The routed chip against
   the plan"): placement pulls `smp_rx`, `set_cdc` and the stations towards the logic, the set bus cannot be
   1.6 mm on this floorplan, and the router gives no layer range per net.
