@@ -98,3 +98,10 @@ max = 90
 [[goal]]
 figure = "bench_sets_lost"
 max = 0
+
+# Outline at RTL freeze: the south pads give the die width of 4,340 um, and 52% utilization of the
+# measured area (3.949 mm2 of cells and macros) gives a core of 3,659.5 x 2,090.3 um and a die of
+# 4,340 x 2,772 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12031000
