@@ -81,6 +81,7 @@
       "+test=readout",
       "+test=reset_traffic",
       "+test=ring_resets",
+      "+test=reset_ports",
       "+test=pps",
       "+test=records",
       "+test=framing"

@@ -318,6 +318,7 @@ module minke_tb;
 
   pending_set_t set_queue [$];
   longint       smp_accept_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint       first_framed_edge = -1;     // first framed word taken since the last release
   int           sets_sent = 0;
 
   // Cycle 0 is the second clk edge after the toggle edge. When the toggle
@@ -356,6 +357,7 @@ module minke_tb;
     pending_set_t entry;
     if (model == null || reset_at(smp_edge_time(index)) || index < smp_accept_from) return;
     if (sample_stopped(smp_edge_time(index))) return;
+    if (smp_frame && first_framed_edge < 0) first_framed_edge = index;
     if (model.take_word(smp_frame, smp_data, set_data, error_frame, error_length, partial_sets)) begin
       cycle_zero(smp_edge_time(index + 2), entry.c0, entry.ambiguous, entry.c0_other);
       entry.slot = index / slot_edges;
@@ -529,19 +531,33 @@ module minke_tb;
     rd_clk_last_rise = -1;
   endtask
 
-  // The release falls half a clk period after an edge and in the idle part of
-  // the set slot, so that both the core and the sample domain start cleanly.
-  task automatic release_core_reset();
+  // The release falls half a clk period after an edge, at a set slot phase
+  // between phase_from and phase_to.
+  function automatic longint release_edge_in(longint phase_from, longint phase_to);
     longint release_edge;
     release_edge = clk_edge() + 1;
-    while (slot_phase(edge_time(release_edge) + clk_period / 2) < 560000 ||
-           slot_phase(edge_time(release_edge) + clk_period / 2) > 900000) release_edge++;
+    while (slot_phase(edge_time(release_edge) + clk_period / 2) < phase_from ||
+           slot_phase(edge_time(release_edge) + clk_period / 2) > phase_to) release_edge++;
+    return release_edge;
+  endfunction
+
+  // The sample domain leaves reset on the second sample edge after the
+  // release, so the third is the first whose word can be taken.
+  task automatic release_core_reset_at(longint release_edge);
     wait_until(edge_time(release_edge) + clk_period / 2);
     rst_n = 1;
     reset_to = $time;
+    rd_clk_last_rise = -1;
     model.reset_release(clk_edge() + 2);
     model.sample_reset_release();
     smp_accept_from = ($time - SMP_START) / SMP_PERIOD + 3;
+    first_framed_edge = -1;
+  endtask
+
+  // The usual release is in the idle part of the set slot, so that both the
+  // core and the sample domain start cleanly.
+  task automatic release_core_reset();
+    release_core_reset_at(release_edge_in(560000, 900000));
   endtask
 
   task automatic start_chip();
@@ -1578,6 +1594,96 @@ module minke_tb;
     check_lanes();
   endtask
 
+  // Bit 0 of the frame is sampled at the ring_clk rising edge at time rise.
+  // The request goes to the ring master a quarter period before the falling
+  // edge that drives it.
+  task automatic ring_frame_from(longint rise, int kind, logic [7:0] address, logic [15:0] data);
+    wait_until(rise - RING_PERIOD / 2 - RING_PERIOD / 4);
+    ring_wait_start = 0;
+    ring_call(kind, address, data);
+  endtask
+
+  task automatic test_reset_ports();
+    longint release_edge;
+    longint release_time;
+    longint ring_rise;
+    int beats_at_reset;
+
+    // record 0 held and read out
+    set_thresholds(16'd64);
+    wait_sets(minke_pkg::DS_TAPS + 5);
+    tw_event(1, 1, 10000.0, 0.8);
+    wait_record(0, HELD);
+    wait_sets(3);
+    start_readout(0);
+
+    // ring reset during the readout, which goes on word for word
+    while (beats < 1600) @(posedge rd_clk);
+    ring_reset_during_write(40, 16'h2468);
+    check_reg(8'h09);
+    while (beats < 4003) @(posedge rd_clk);
+    require(readout_expected, "the readout running through the ring reset");
+
+    // Core reset during the readout. It comes just after a rising edge of
+    // rd_clk, which then stays high without another edge.
+    #3000;
+    assert_core_reset();
+    readout_expected = 0;
+    beats_at_reset = beats;
+    #(20 * clk_period);
+    if (trip !== 7'd0) fail($sformatf("trip %b during a core reset", trip));
+    if (rd_valid !== 1'b0 || rd_clk !== 1'b1) fail($sformatf("rd_valid %b rd_clk %b during a core reset", rd_valid, rd_clk));
+
+    // Release between the second and third sample edges of a slot, so that
+    // the set at edges 5 to 10 is the first the sample port can take, and a
+    // readout start on the ring whose bit 0 is sampled at the first ring_clk
+    // rising edge after the release.
+    wait_slots(2);
+    wait_until($time + (700000 - slot_phase($time) + slot_ps) % slot_ps);
+    release_edge = release_edge_in(85000, 115000);
+    release_time = edge_time(release_edge) + clk_period / 2;
+    ring_rise = RING_START + ((release_time - RING_START) / RING_PERIOD + 1) * RING_PERIOD;
+    fork
+      ring_frame_from(ring_rise, RING_WRITE, 8'h08, 16'h0010);
+      release_core_reset_at(release_edge);
+    join
+    expect_reg(8'h09, 16'h0100, "readout start in the first ring cycle after a core reset");
+    wait_sets(5);
+    check_reg(8'h04);
+    check_reg(8'h05);
+    check_reg(8'h06);
+    note($sformatf("core reset released at slot phase %0d ps, ring bit 0 sampled %0d ps later, first set from sample edge %0d after it",
+                   slot_phase(release_time), ring_rise - release_time, first_framed_edge - (release_time - SMP_START) / SMP_PERIOD));
+    require(first_framed_edge == smp_accept_from, "a set from the first sample edge after the reset");
+    require(beats == beats_at_reset, "no beat after the core reset");
+
+    // a release two sample edges later cuts the first set after it
+    wait_sets(5);
+    assert_core_reset();
+    wait_slots(2);
+    release_core_reset_at(release_edge_in(165000, 195000));
+    wait_sets(5);
+    check_reg(8'h06);
+    check_reg(8'h04);
+    require(model.breaks[0] == 1, "a frame error from the set cut by the reset");
+    write_reg(8'h06, 16'h000F);
+
+    // the first readout after the resets
+    set_thresholds(16'd64);
+    wait_sets(minke_pkg::DS_TAPS + 5);
+    tw_event(2, 1, 10000.0, 0.5);
+    wait_record(0, HELD);
+    wait_sets(3);
+    check_reg(8'h09);
+    check_reg(8'h0A);
+    check_reg(8'h0B);
+    start_readout(0);
+    while (readout_expected) #(slot_ps);
+    wait_sets(3);
+    check_reg(8'h09);
+    require(readouts_done == 1, "a complete readout after the core resets");
+  endtask
+
   task automatic test_pps();
     longint start;
     longint first;
@@ -1728,7 +1834,7 @@ module minke_tb;
     end
     case (test_name)
       "workload", "loop_ca", "loop_all", "reset_traffic": watchdog_ps = 64'd40_000_000_000;
-      "readout", "records", "pps": watchdog_ps = 64'd12_000_000_000;
+      "readout", "records", "pps", "reset_ports": watchdog_ps = 64'd12_000_000_000;
       default: watchdog_ps = 64'd3_000_000_000;
     endcase
     note($sformatf("test %s, clk period %0d ps, DS_TAPS %0d", test_name, clk_period, minke_pkg::DS_TAPS));
@@ -1742,6 +1848,7 @@ module minke_tb;
       "records": test_records();
       "reset_traffic": test_reset_traffic();
       "ring_resets": test_ring_resets();
+      "reset_ports": test_reset_ports();
       "pps": test_pps();
       "framing": test_framing();
       default: fail($sformatf("unknown test %s", test_name));
