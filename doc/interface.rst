@@ -30,7 +30,7 @@ Ports
    * - ``trip[6:0]``
      - out
      - clk
-     - trips 0 to 5 for loops AG, BG, CG, AB, BC, CA; trip 6 traveling wave
+     - trips 0 to 5 for loops AG, BG, CG, AB, BC, CA, and trip 6 for the traveling wave
    * - ``smp_clk``
      - in
      -
@@ -42,7 +42,7 @@ Ports
    * - ``rd_clk``
      - out
      -
-     - forwarded readout clock, core/2
+     - forwarded readout clock, core/2, high while ``rst_n`` is low
    * - ``rd_data[15:0]``, ``rd_valid``
      - out
      - rd_clk
@@ -70,11 +70,26 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - static
-     - scan shift enable and test mode; 0 in functional use
+     - scan shift enable and test mode, 0 in functional use
 
-Board timing: sample inputs 0 to 18 ns after the smp_clk edge of 40 ns; readout data valid 8 ns before
-and 1 ns after the rd_clk rising edge; ring 45 ns each way; trips 12 ns clock-to-out; 10 pF on every
-output.
+The board's timing, which the constraints hold the pads to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - timing
+   * - sample bus
+     - inputs change 0 to 18 ns after the ``smp_clk`` rising edge, period 40 ns
+   * - readout
+     - data valid from 8 ns before to 1 ns after the ``rd_clk`` rising edge
+   * - ring
+     - ``ring_in`` changes up to 45 ns after the ``ring_clk`` rising edge, and ``ring_out`` must be valid
+       45 ns before the next one
+   * - trips
+     - 12 ns from the ``clk`` rising edge to the pin
+   * - every output
+     - 10 pF load
 
 Sample bus
 ----------
@@ -90,13 +105,13 @@ first word only. Idle cycles may fall between the words of a set and between set
    * - case
      - outcome
    * - a word without ``smp_frame`` where a first word is expected
-     - frame error: the word is dropped, and words are dropped until a framed one; a break
+     - frame error, a break: the word is dropped, and so is every word until a framed one
    * - a framed word before six words are complete (short set)
-     - length error: the partial set is dropped and the framed word starts a new set; a break
+     - length error, a break: the partial set is dropped and the framed word starts a new set
    * - a seventh word without ``smp_frame`` (long set)
      - frame error on the seventh word
    * - a set whose cycle 0 comes fewer than 80 core cycles after the previous set's
-     - overrun: the set is dropped; a break
+     - overrun, a break: the set is dropped
    * - no set within 135 core cycles of the previous one
      - sample loss: a break, and the sample-loss bit of the next record word is set
 
@@ -107,15 +122,19 @@ output takes it.
 Trips
 -----
 
-Each trip is a register next to its pad. Trip 6 is loaded at cycle 16 of every set with the OR over the
-six lanes of a forward arrival in that set, so a traveling-wave trip is one set long unless following
-sets also trip. Trips 0 to 5 are loaded at cycle 16 of the set that completes a decimated sample, with
-the loop's decision for that sample, and hold for the following 49 sets. After a core reset every trip is
-0. The latency, from cycle 0 of the causing set to the clock edge that loads the trip register, is 16
-cycles for every trip and never varies.
+Each trip is a register next to its pad, and trips change only at cycle 16 of a loaded set. Trip 6 is
+loaded at every loaded set with the OR over the six lanes of a forward arrival in that set, so a
+traveling-wave trip is one set long unless following sets also trip. Trips 0 to 5 are loaded at the set
+that completes a decimated sample, with the loop's decision for that sample, and hold for the following
+49 sets. The latency, from cycle 0 of the causing set to the clock edge that loads the trip register, is
+16 cycles for every trip and never varies. After a core reset every trip is 0.
 
 Start-up masks force trip 6 to 0 for sets with fewer than ``DS_TAPS`` + 1 good sets since a break, and
 trips 0 to 5 to 0 for decimated samples 1 to 401 since a loop break (doc/plan.rst).
+
+While no set is loaded, every trip keeps its value. After a break, trip 6 is 0 from the first set loaded
+after it, which is masked. Trips 0 to 5 keep the decision made before the break until decimated sample 1
+after it loads 0, at the 50th set from the break.
 
 PPS and time base
 -----------------
@@ -148,7 +167,8 @@ first address onward (wrapping at 2,048), eight beats a word, beat j carrying wo
 the chip may send up to 3 further beats. After it rises, ``rd_valid`` returns within 3 ``rd_clk`` periods,
 and the beat is taken on the following rising edge of ``rd_clk``, at most 3.5 periods after the rise.
 ``rd_valid`` may also be low between any two beats while the chip fetches the next word. There is no
-start or end marker: the host knows the length (16,384 beats) and reads REC_STATUS.
+start or end marker. The host knows the length (16,384 beats) and reads REC_STATUS. A held record can
+be read out any number of times until it is freed.
 
 Register ring
 -------------
@@ -171,7 +191,7 @@ A frame is 50 bits in this order:
      - host
    * - 2 to 7
      - hop count, least significant bit first
-     - host; every chip forwards it reduced by one
+     - host, and every chip forwards it reduced by one
    * - 8 to 15
      - register address, most significant bit first
      - host
@@ -192,9 +212,11 @@ A chip is addressed when the hop count it receives is 0. Frames may follow each 
 idle bits between them, none included.
 
 A read is requested once the address is in and its data is needed for bit 32, and a write once its data
-is in with its status needed for bit 48. Both fit with a wide margin. A write either takes effect whole
-and reports ack = 1, or has no effect and reports ack = 0. An access to an address that no unit owns
-times out inside the chip after 32 core cycles and reports ack = 0 with read data 0.
+is in with its status needed for bit 48, so each has 16 ``ring_clk`` cycles. The longest access, a
+time-out, is answered within about 40 core cycles (0.44 us), and the answer takes up to three
+``ring_clk`` cycles to reach the ring side. A write either takes effect whole and reports ack = 1, or has
+no effect and reports ack = 0. An access to an address that no unit owns times out inside the chip after
+32 core cycles and reports ack = 0 with read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +226,18 @@ times out inside the chip after 32 core cycles and reports ack = 0 with read dat
    * - core reset asserted when the frame reaches the chip
      - the frame is forwarded, ready = 0, ack = 0, no effect
    * - core reset asserted during an access
-     - the access is lost with the rest of the core state; ack = 0
-   * - ring reset asserted
-     - ``ring_out`` is 0; frames in flight are lost; protection continues; an access already started in
-       the core completes whole, and no access is made that the ring did not complete
+     - the access is lost with the rest of the core state, and ack = 0
+   * - ring reset asserted during a frame
+     - the frame is lost, an access already started in the core completes whole, and no access is made
+       from a frame that the ring did not complete
    * - core reset seen between the request and bit 48
-     - ready = 0; ack tells whether the access was performed (ack = 1, ready = 0 is a write that was made
-       and then cleared by the reset); a core reset that starts in the last two ring cycles before bit 48
-       is not reported in that frame
+     - ready = 0, and ack tells whether the access was performed (ack = 1 with ready = 0 is a write that
+       was made and then cleared by the reset). A core reset asserted after the ``ring_clk`` edge that
+       samples bit 46 is not reported in that frame.
    * - a frame starting in the first ring cycle after the core reset ends
      - served normally
-   * - a frame starting in the first ring cycle after the ring reset is released inside the chip
-     - served normally; ``ring_in`` must stay 0 for the first two ``ring_clk`` rising edges after
-       ``ring_rst_n`` rises, because the ring domain leaves reset on the second edge
+   * - a frame whose start bit is on the third ``ring_clk`` rising edge after ``ring_rst_n`` rises
+     - served normally
 
 Registers
 ---------
@@ -271,13 +292,13 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - REC_CTRL
      - WO
      -
-     - [0] free record 0, [1] free record 1, [4] start readout, [5] record to read
+     - [0] free record 0, [1] free record 1, [4] start readout, [5] record to read (reads 0)
    * - 0x09
      - REC_STATUS
      - RO
      - 0
-     - [1:0], [3:2] state of record 0, 1 (0 free, 1 capture, 2 held); [4], [5] free pending; [6] readout
-       active; [7] record being read; [8] last start rejected
+     - [1:0] and [3:2] state of record 0 and 1 (0 free, 1 capture, 2 held), [4] and [5] free pending,
+       [6] readout active, [7] record being read, [8] last start rejected
    * - 0x0A, 0x0C
      - REC0_FIRST, REC1_FIRST
      - RO
@@ -384,7 +405,8 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - LANEk_STATUS
      - RO
      - 0
-     - [0] stamp valid, [1] latest arrival forward, [2] pickup in the latest set, [15:8] arrival count
+     - [0] stamp valid, [1] latest arrival forward, [2] pickup in the latest set, [15:8] arrival count,
+       wrapping at 256
    * - 0x42 + 4k
      - LANEk_STAMP_LO
      - RO
@@ -406,39 +428,115 @@ separate reads, so a stamp stored between them mixes two stamps; the host reads 
 by that set's cycle 8. If a lowered threshold makes the interpolation denominator negative, the offset
 is 0.
 
+Resets
+------
+
+The chip has two reset pins. ``rst_n`` resets the core, sample and readout domains, which have no pin of
+their own, and ``ring_rst_n`` resets the ring domain alone. Each domain has its own reset synchronizer,
+so a reset is asserted at once and released on that domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset by
+     - released at
+   * - core (``clk``)
+     - ``rst_n``
+     - the second ``clk`` rising edge after ``rst_n`` rises
+   * - readout (``rd_clk_div``)
+     - ``rst_n``
+     - the second rising edge of ``rd_clk_div``, whose divider starts with the core, three ``clk`` cycles
+       after the core
+   * - sample (``smp_clk``)
+     - ``rst_n``
+     - the second ``smp_clk`` rising edge after ``rst_n`` rises
+   * - ring (``ring_clk``)
+     - ``ring_rst_n``
+     - the second ``ring_clk`` rising edge after ``ring_rst_n`` rises
+
+While ``rst_n`` is low:
+
+* Every trip is 0, ``rd_valid`` and ``rd_data`` are 0 and ``rd_clk`` stays high, because the readout
+  divider is held.
+* The ring keeps forwarding frames, and accesses to this chip have no effect (Register ring).
+
+After ``rst_n`` rises, every register holds its reset value, both records are free with no words
+counted, no readout is active, the time base counts from 0 with PPS-lost set, and both start-up
+masks are closed. A ``pps`` level that is already high is not taken as an edge. The first sample word
+taken is the one on the third ``smp_clk`` rising edge after ``rst_n`` rises. If the bus was in the
+middle of a set, its remaining words arrive without ``smp_frame`` and are dropped as a frame error, so
+BREAKS[0] can be set after a reset. A readout can only start through the ring, by which time the readout
+domain has left reset.
+
+While ``ring_rst_n`` is low, ``ring_out`` is 0, so frames for chips further along the ring are lost too.
+Protection, records, readout and settings carry on. After release, ``ring_in`` must be 0 at the first two
+``ring_clk`` rising edges, and a frame may start at the third.
+
+No port takes a transfer while the logic behind it is in reset:
+
+* The sample bus takes no word while the sample domain is in reset.
+* The readout port sends no beat while the readout domain is in reset.
+* Nothing is taken from ``ring_in`` while the ring domain is in reset. While the core is in reset, an
+  access to this chip has no effect and reports ready = 0 and ack = 0.
+* ``pps`` and ``rd_ready`` are not sampled while their domains are in reset.
+
 Requests that meet
 ------------------
+
+The host cannot place a ring access on a given core cycle, so where the outcome below depends on the cycle
+the order is free, and both outcomes are correct.
 
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - a write to a lane threshold or a distance, supervision or pickup setting while sets are processed
-     - the order is free: the set in flight uses the old or the new value
-   * - a write that changes LOOP_R, LOOP_L or LOOP_K0 while the loops are open
-     - a loop break at the next set: the loops are masked again for 401 decimated samples; STARTUP[1]
-       shows the mask at once and HIST_COUNT reads 0; a decimated sample already in flight finishes with the
-       coefficients it started with
+   * - a write to a lane threshold during a set
+     - the order is free, and the lane uses the new value from the first set whose cycle 8 follows the
+       write
+   * - a write to DIST_KD, DIST_MIN, SUP_DIST, SUP_OC or DIR_PICKUP during a decimated sample
+     - the order is free, since each loop reads the setting at its own stage (cycles 8 + l to 10 + l for
+       loop l), so the loops of that sample may differ. The next sample uses the new value in every loop.
+   * - a write that changes LOOP_R, LOOP_L or LOOP_K0
+     - a loop break at the next set, after which the loops are masked for 401 decimated samples.
+       STARTUP[1] shows the mask and HIST_COUNT reads 0 from the write on. A sample already in flight
+       finishes with the coefficients that its own set took.
    * - a write of the same value to LOOP_R, LOOP_L or LOOP_K0
      - no break
-   * - free of a record that is capturing or free
-     - no effect
-   * - free of a record during its readout
-     - pending (REC_STATUS[4] or [5]) until the last beat has been transferred, then free
-   * - readout start on a record that is capturing or free, or while a readout runs
-     - rejected, REC_STATUS[8] set until the next accepted start
-   * - an arrival while a record is capturing
-     - part of that capture; starts nothing and is not counted as lost
-   * - an arrival with no free record and none capturing
-     - LOST + 1; trips unaffected
-   * - both records free at an arrival
-     - record 0 captures, record 1 keeps its pre-trigger running
-   * - a register access during a core reset
-     - ready = 0, ack = 0, no effect
-   * - a free and a readout start of the same record in one REC_CTRL write
-     - the free is applied first, so the start is rejected
-   * - a PPS edge in the same cycle as a rollover
-     - the accepted edge wins and the count is 0
+   * - a write of 1 to a BREAKS bit in the cycle of a new break of that kind
+     - the bit stays set
+   * - a read of a lane's STAMP_HI in the cycle that the lane stores a new stamp
+     - the read returns the old stamp's upper half, and stamp valid stays set for the new stamp
    * - a read of TIME_LO and TIME_HI with another access between them
      - TIME_HI holds the part latched by the latest TIME_LO read
+   * - a PPS edge accepted in the cycle of a rollover
+     - the count is 0
+   * - a PPS_CYCLES_HI write and an accepted PPS edge less than 64 cycles apart
+     - the later one sets the increment, 64 cycles after it. In the same cycle the edge sets it, and the
+       write changes PPS_CYCLES and the window only.
+   * - a free of a record that is free or capturing
+     - no effect
+   * - a free of a record during its readout
+     - pending (REC_STATUS[4] or [5]) until the last beat has been sent, and then free. A free in the
+       cycle that the readout ends frees the record at once.
+   * - a free and an arrival decided in the same cycle
+     - the order is free, and the arrival sees the records as they were before the free (with both held,
+       it is counted in LOST)
+   * - a free and a readout start of the same record in one REC_CTRL write
+     - the free is applied first, so the start is rejected
+   * - a readout start on a record that is capturing or free, or while a readout runs
+     - rejected, and REC_STATUS[8] is set until the next accepted start
+   * - an arrival while a record is capturing
+     - part of that capture, so it starts nothing and is not counted in LOST
+   * - an arrival with both records held
+     - LOST + 1, and the trips are not affected
+   * - an arrival with both records free
+     - record 0 captures, and record 1 keeps its pre-trigger running
+   * - an arrival while trip 6 is masked
+     - neither captured nor counted in LOST
+   * - ``rd_ready`` falling on the last beat of a record
+     - the beat is sent if it is among the 3 that may follow the fall, and otherwise waits until
+       ``rd_ready`` rises. The readout, and a pending free, end only once it has been sent.
+   * - a register access while the core is in reset
+     - ready = 0 and ack = 0, with no effect
