@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
-requirements and the plan. Each finding below comes with the case that fails, and was fixed in the plan
-before the RTL was written. A second reading of the plan against the requirements added S1 to S5. The
-last column names the testbench run (``+test=NAME``) or the flow run that shows the fix.
+requirements and the plan. Each finding below comes with the case that fails, and was fixed in the plan before
+the RTL was written. A second reading of the plan against the requirements added S1 to S5. The B rows come
+from a reading of the revised floorplan and bus plan before its first run, given only the requirements and the
+plan. The last column names the testbench run (``+test=NAME``) or the flow run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,149 @@ last column names the testbench run (``+test=NAME``) or the flow run that shows 
      - medium
      - The free stays pending until the last beat and shows in REC_STATUS.
      - ``records``
+   * - B1
+     - ``iq_path`` and ``dir_torque`` are not fenced, yet the set to iq_path, history, register bus, loop mask
+       state and loop decisions rows take that end inside x 2,085 to 4,000, y 1,247 to 2,196, and the regions
+       count the far ends of every long single-bit net as fenced. Free rows remain outside that box, for
+       example x 1,990 to 2,085, y 2,196 to 2,408 in the north gap beside the history request station. With an
+       ``iq_path`` register there, station 2 to iq_path runs from (3,159, 1,686) to (1,990, 2,408), 1.89 mm
+       against the planned 1.59 mm. The plan does not say whether ``dir_torque`` is part of ``iq_path`` or
+       which tap carries its settings.
+     - high
+     - One region ``iq_path`` (x 2,351 to 3,090, y 1,546 to 2,162, 55%) for all of ``iq_path`` apart from the
+       history stations, so it holds ``dir_torque`` (``u_iq_path.u_torque``), whose settings come from
+       ``u_iq_path.u_registers`` on register station 2. The lengths stay taken over the side box, which holds
+       the region, as upper bounds.
+     - regions check in check_floorplan (``iq_path``), plan Placement regions and Lengths
+   * - B2
+     - The record read registers keep 0.54 ns only without the 5% OCV of sign-off. With the data path
+       derated, (9.29 + 0.82 x 0.67) x 1.05 + 0.38 = 10.71 ns leaves 0.05 ns of 10.761 ns before the clock
+       paths are derated. The 9.29 ns read is given without its load, although the macro output drives up to
+       0.82 mm of wire itself, and the 0.67 ns/mm slope was fitted to a buf_4 chain between 1 and 3 mm. The
+       hop is missing from the segment table, whose text calls the history read (3.09 ns) the tightest.
+     - high
+     - The derate in the segment inequality, the 2048x64 read with its hop's wire added, and the hop listed as
+       the tightest segment, 0.03 ns at the region's far corner and 0.50 ns at 0.15 mm. The regions stay three
+       rows under each macro, and sign-off decides the hop.
+     - plan Segment timing, release run (sign-off setup on ``read_word_q``)
+   * - B3
+     - Buses between the units of ``iq_path`` (``iq_loops`` to ``iq_history``, ``iq_history`` to
+       ``iq_distance``) and from ``iq_distance`` to ``dir_torque`` have no row. The plan leaves nets inside
+       ``iq_path`` out, but the specification asks for every bus over 1 mm, and the plan's own box for
+       ``iq_path`` (1,915 by 949 um) lets such a net reach 2.86 mm. The deltas into the torque step are on
+       the trip path.
+     - medium
+     - The region ``iq_path`` bounds every net between its units to 1.36 mm, and the row inside iq_path (loops
+       and history to distance, distance to torque) is added on Metal2 to Metal5.
+     - ``scripts/bus_plan``: row inside iq_path, regions check in check_floorplan
+   * - B4
+     - The history row gives one station per macro pair, as the first plan did, while the regions and the
+       segment table give a station for each macro (``history00_station`` to ``history11_station``) on the
+       data and one request station for all four macros. The check fails a row that passes another number of
+       stations, so it has no single count to hold this row to.
+     - medium
+     - Stations of the history row given as one per macro on the data and one for the requests of all four.
+       The check counts one station on each of the row's three paths, so no split is needed.
+     - ``scripts/bus_plan``: station count on each path of the history row
+   * - B5
+     - The shared history request station exists only because synthesis merges the request registers of
+       ``g_pair[0]`` into those of ``g_pair[1]``, while the RTL freeze says every bus station keeps its own
+       register (commit 77e6fb1). If the registers are kept, the request station of ``g_pair[0]`` has no
+       region and its length to the macros has no bound. If they are merged, the station count follows the
+       tool rather than the RTL.
+     - medium
+     - The RTL is kept. ``history_request`` takes the request registers of either pair and is grown to y 2,162
+       to 2,196, so it holds both at 43% if synthesis keeps them.
+     - regions check in check_floorplan (``history_request``)
+   * - B6
+     - The plan says that OpenROAD sets routing layers for the whole design and not for a net (a cause of the
+       run 010 miss), and also that the flow gives the bus nets Metal3 to Metal5 at global routing. It names
+       no command. Global routing only guides the detailed router, and the nets that repair creates at each
+       repeater (one every 0.5 mm in the wire model) get new names after the range is set.
+     - medium
+     - ``flow/minke/long_nets.tcl`` types every signal net spanning over 50 um as a clock net at every global
+       route call (flow, hold-fix rounds, ECO), with the clock range Metal3 to Metal5, so split nets are typed
+       again. Described under Long buses.
+     - plan Long buses, release run (layer share of every row)
+   * - B7
+     - The specification asks that each bus keep its planned layers in the routed chip, but the check passes
+       a bus with 2% of its wire off Metal3 to Metal5 beyond pin access, pooled over the bus. Set to lanes has
+       97 nets of at least 1.10 mm each in its first two hops, over 100 mm of wire, so 2 mm of a single net
+       may run on Metal2, more than its whole last hop of 1.30 mm, and the row still passes.
+     - medium
+     - A per-net limit of 50 um off the planned layers beyond pin access, in the rule table beside the 2%
+       share. The check reports the worst net of each bus and fails without the rule.
+     - ``scripts/bus_plan``: per-net rule, fails on ``tests/cases/bus_plan_no_net_rule.rst``
+   * - B8
+     - Every region is exclusive and the buffers that repair and the clock tree add are not fenced, so none
+       of them can be placed inside a region. From x 1,728 to 2,005 the regions cover every row of the strip
+       (``sample_capture``, ``set_assembly``, ``set_cdc``, ``record0_read_high``), and from 1,728 to 2,508
+       they hold 76,101 um2 of fenced cells at 55%. Clock leaf buffers for those flops, hold buffers on the
+       adjacent hops (``set_cdc`` to the write station, read station 0 to 1) and repeaters of the buses
+       across them must all go outside. ``time_base`` (266 by 344 um) is in the same position.
+     - medium
+     - The fences stay exclusive. The plan states that later buffers sit outside them, at the fence edge for a
+       net inside a unit. Every fence is at about 55% and none closes a column of rows. The strip units end
+       one row under the read registers, which keeps y 522 to 525 free from x 1,728 to 2,704.
+     - regions check in check_floorplan, release run (placement of repair and clock buffers)
+   * - B9
+     - The specification asks for every bus over 1 mm, while the plan leaves port nets out. The readout port
+       (``rd_data``, ``rd_valid``) runs from ``rec_readout`` (x 2,805 to 3,385) to pads from about x 2,340 to
+       3,860, up to about 1.1 mm, and the plan puts sample port nets at up to 1.52 mm. Neither is held to a
+       length, a layer range or a station count.
+     - medium
+     - As proposed, rows sample port (1.52 mm) and readout port (1.12 mm) from the pad pins, with the board's
+       18 ns and 8 ns in the cycles.
+     - ``scripts/bus_plan``: rows sample port and readout port
+   * - B10
+     - The record read row is 128 + 1 wide, but the read registers hold ``read_word_q`` 0 to 255 and the
+       record select is the one gate level in the 2.55 ns of the first hop, so 256 data wires run the 2.25 mm
+       to read station 0.
+     - low
+     - Give the width for each segment, 256 + 1 into read station 0 and 128 + 1 after it.
+     - plan Long buses (record read width)
+   * - B11
+     - Three lengths do not follow from the pin table. Record fields is 1.51 mm, but the listed write-data
+       pins reach x 3,901, and (2,202, 348) to (3,901, 580) is 1.93 mm. Group exchange is 1.13 mm from one
+       pin pair, while the stated rule on the listed ranges gives 880 + 327 = 1.21 mm. A history station to
+       its macro (0.84 mm) needs each macro's own pin range, and the table lists only pairs.
+     - low
+     - The lengths taken from the listed ranges: record fields 1.93 mm, group exchange 1.21 mm, and a history
+       station to the far edge of its macro's outline (0.85 mm, history 5.46 mm).
+     - plan Lengths, ``scripts/bus_plan``: length rule
+   * - B12
+     - The decimator output is loaded in cycle 3 from the channel-top station of cycle 2, so the 2.90 mm
+       segment ends in a 22-bit accumulation (16-bit samples summed over 50 sets), not one gate level. The kit
+       has no full-adder cell, and at about ten levels of 0.35 ns the segment needs about 6.1 ns, not 2.98 ns.
+       It still closes, with about 4.6 ns.
+     - low
+     - As proposed, with ten gate levels for the accumulation. The segment takes 6.13 ns and keeps 4.32 ns
+       with the derate.
+     - plan Segment timing, release run (sign-off setup)
+   * - B13
+     - The check fails only on a multicycle path that names a bus register or net. A false path, a maximum
+       delay or a clock group over a bus register would pass it and leave the segment untimed, which the
+       one-cycle budget of every row rules out.
+     - low
+     - Any false path, maximum or minimum delay or multicycle path that names a bus register, pin or net, or
+       one clock alone at both ends, fails. Clock groups and exceptions between different clocks are listed
+       and not counted.
+     - ``scripts/bus_plan``: exception rule, fails on ``tests/cases/bus_plan_false_path.sdc`` and
+       ``bus_plan_multicycle.sdc``
+   * - B14
+     - The run 010 causes give the channel as about 0.8 mm tall and the lane array as 1.24 mm wide, adding to
+       at least 2.4 mm, but the sum is 2.04 mm, and the set pins lie on the lanes' east edges rather than
+       across the array. From the coordinates, lane 0's set pins at x 1,164 lie at least 780 + 1,023 =
+       1.80 mm from the nearest corner of ``set_cdc`` (1,944, 525), so the conclusion holds on other figures.
+     - low
+     - Correct the sum and take the figure from the coordinates.
+     - plan, The routed chip against the plan
+   * - B15
+     - The record read row puts a station at the middle of the strip, but ``read_station0`` (x 2,424 to
+       2,508) lies 254 to 338 um east of the middle at x 2,170, so both read stations are in the east half.
+       The run 010 causes place that run's write station in the strip at (2,218, 562), above the strip's top
+       at y 537.
+     - low
+     - Describe read station 0 as in the east half beside ``rec_capture``, and the run 010 station as in the
+       mouth of the record channel.
+     - plan Long buses (record read stations), The routed chip against the plan

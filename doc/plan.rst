@@ -310,6 +310,19 @@ The crossings are the set toggle with its two set buffers (smp_clk to clk), the 
 acknowledge pair with their held address and data (ring_clk and clk), ``rd_ready`` into rd_clk_div, PPS,
 and the resets. clk to rd_clk_div is synchronous and timed.
 
+The tree builder puts the lanes on the macro tree, which reached them about 0.8 ns ahead of the core's
+registers in run 010, and each lane adds its own insertion behind its pin (0.75 ns at slow, 0.34 ns at
+fast), which the lane's timing views hide. Port skew asks every register at the lane boundary, on both
+sides, to be within 0.3 ns of the group's mean at slow and fast. Two steps align them, both with buffers
+rather than delay cells, so that the added delay scales with the tree between corners:
+
+* After the tree, each lane's clock pin gets buffers until its registers' mean arrival (the pin's arrival
+  plus the insertion that the lane's views record in ``twlane_CORNER.latency``) meets the mean of the
+  core's registers on placement estimates.
+* The ECO repeats this on sign-off's parasitics against the registers that launch into a lane or capture
+  from it, aiming at their mean or 0.2 ns before the latest of them, whichever is later, and gives the
+  ones more than 0.15 ns ahead of that buffers in front of their clock pins as well.
+
 ``rst_n`` resets the core, sample and readout domains through one reset synchronizer each, and
 ``ring_rst_n`` resets the ring domain alone. What a reset of one domain does:
 
@@ -397,19 +410,816 @@ The core is arranged in four horizontal bands from south to north.
   about 250 um between the pairs for the buses that run north.
 * The logic band holds the six lanes as a 3 x 2 array west of the channel, voltage lanes 0 to 2 in the
   upper row and current lanes 3 to 5 below, so that group neighbours sit side by side and partners one
-  above the other. The incremental-quantity path and ``dir_torque`` lie east of the channel, ``reg_hub``
-  and ``ring_if`` at the west end, ``time_base`` and ``trip_out`` at the north middle.
+  above the other. The incremental-quantity path ``iq_path``, which contains ``dir_torque``, lies east of
+  the channel, ``reg_hub`` and ``ring_if`` at the west end, ``time_base`` and ``trip_out`` at the north
+  middle.
 * The history row along the north edge holds the four 512x64 macros in R0 (MY for mirrored partners),
   whose pins are on their bottom edge and face the band, as two pairs with a gap in the middle through
   which the clock, reset, PPS and trip pads reach the band.
 
 Macros keep a 40 um halo and the channels carry soft placement blockages at their mouths.
 
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Global placement does not keep the bands by itself (run 010 placed ``smp_rx`` and ``set_cdc`` in the
+logic band), so every strip unit, every bus station and the units at the far ends of the long single-bit
+nets are bound to a rectangle of rows before global placement. Each region is an exclusive fence, and no
+other cell is placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names
+that each one takes, and the CI floorplan check holds every such instance inside its rectangle.
+
+The buffers and delay cells that repair, hold fixing and the clock tree add later join no region, so they
+are placed outside every fence. A buffer on a net inside a fenced unit therefore lands at the fence edge,
+and its wire runs out to it and back in, which costs a few tens of microns and one more via stack on that
+net. The fences are sized for at most about 55% of their rows, so that resizing inside the unit still
+fits, and no fence closes a column of rows. The first placement with regions packed set assembly,
+``set_cdc``, ``rec_capture`` and ``time_base`` at 55% into small boxes where the buses converge, and its
+global route overflowed by 6,291 at the strip centre (x 1,750 to 2,250, y 250 to 500) and around
+``time_base`` (x 2,000 to 2,500, y 2,000 to 2,500). The strip units are therefore spread along the strip
+at 19 to 36%, with 30 um between their fences for the buffers that join no region, and ``time_base``
+reaches down the channel column to y 1,800 at 30%. The strip units stop one row below the record read
+registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430. With the gaps, the free rows at
+y 340 to 348 east of x 2,005 and at y 525 to 537 between the read registers, it takes the clock leaf
+buffers of the strip flops and the hold and repeater buffers of the hops between the strip units.
+``time_base`` leaves the rows of the north gap to its west (x 1,990 to 2,085) and of the channel column
+below y 1,800 free, and ``iq_path`` has free rows on all four sides.
+
+Outside the macros and their halos the floorplan database has rows in these areas (die coordinates, um):
+
+* the strip, y 340 to 537 across the core (x 340 to 4,000),
+* the channel column, x 2,085 to 2,255, which runs up the record channel (soft-blocked up to y 1,207) and
+  on beside the lane array's halo,
+* two bands of nine rows across the core, y 1,247 to 1,281 under the lanes and y 2,162 to 2,196 under the
+  history macros,
+* the west end, x 340 to 765, and the iq_path side, x 2,255 to 4,000, both from y 1,281 to 2,162,
+* the north gap between the history pairs, x 1,990 to 2,351, from y 2,196 to the core's top at 2,431.
+
+The other regions hold their cells at about 55%. The cell area is taken from the floorplan database of
+the frozen RTL, in which every flop is already a scan flop and the macros' tie cells exist. For
+``iq_path`` it is the sum over the placed top (3_place) of the release run, buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - holds
+     - x (um)
+     - y (um)
+     - cells (um2)
+     - density
+   * - sample_capture
+     - ``smp_rx`` capture registers
+     - 485 to 2,005
+     - 340 to 348
+     - 1,143
+     - 10%
+   * - set_assembly
+     - the rest of ``smp_rx``
+     - 1,300 to 1,640
+     - 348 to 522
+     - 21,005
+     - 36%
+   * - set_cdc
+     - ``set_cdc``
+     - 1,670 to 1,980
+     - 348 to 522
+     - 18,984
+     - 35%
+   * - record_write_station
+     - ``u_record_write_station``
+     - 2,010 to 2,110
+     - 348 to 522
+     - 6,287
+     - 36%
+   * - rec_capture
+     - ``rec_capture`` but its read registers
+     - 2,140 to 2,500
+     - 348 to 522
+     - 21,633
+     - 35%
+   * - read_station0
+     - ``u_read_station0``
+     - 2,530 to 2,660
+     - 348 to 522
+     - 8,192
+     - 36%
+   * - record0_read_low
+     - read register of macro 0 (``read_word_q`` 128 to 191)
+     - 446 to 1,210
+     - 525 to 537
+     - 4,064
+     - 47%
+   * - record0_read_high
+     - read register of macro 1 (192 to 255)
+     - 1,271 to 2,035
+     - 525 to 537
+     - 4,064
+     - 47%
+   * - record1_read_low
+     - read register of macro 2 (0 to 63)
+     - 2,305 to 3,069
+     - 525 to 537
+     - 4,064
+     - 47%
+   * - record1_read_high
+     - read register of macro 3 (64 to 127)
+     - 3,130 to 3,894
+     - 525 to 537
+     - 4,064
+     - 47%
+   * - read_station1
+     - ``u_read_station1``
+     - 2,690 to 2,820
+     - 348 to 522
+     - 8,192
+     - 36%
+   * - rec_readout
+     - ``rec_readout``
+     - 2,850 to 3,430
+     - 363 to 522
+     - 17,046
+     - 19%
+   * - set_top_station
+     - ``u_set_top_station``
+     - 2,085 to 2,255
+     - 1,210 to 1,278
+     - 6,287
+     - 54%
+   * - register_channel
+     - ``u_request_station1``, ``u_answer_station1``
+     - 2,085 to 2,255
+     - 1,278 to 1,308
+     - 2,731
+     - 53%
+   * - report_station
+     - ``u_report_station``
+     - 2,085 to 2,255
+     - 1,682 to 1,690
+     - 762
+     - 59%
+   * - set_lane_station
+     - ``u_set_lane_station``
+     - 2,085 to 2,255
+     - 1,690 to 1,758
+     - 6,160
+     - 53%
+   * - time_station
+     - ``u_time_station``
+     - 2,085 to 2,255
+     - 1,758 to 1,780
+     - 1,905
+     - 49%
+   * - history00_station
+     - station of history macro 0 (``g_pair[0].g_macro[0]``)
+     - 343 to 1,122
+     - 2,174 to 2,196
+     - 9,170
+     - 52%
+   * - history01_station
+     - station of history macro 1
+     - 1,168 to 1,946
+     - 2,174 to 2,196
+     - 9,170
+     - 52%
+   * - history10_station
+     - station of history macro 2
+     - 2,394 to 3,172
+     - 2,174 to 2,196
+     - 9,170
+     - 52%
+   * - history11_station
+     - station of history macro 3
+     - 3,218 to 3,997
+     - 2,174 to 2,196
+     - 9,170
+     - 52%
+   * - history_request
+     - request station of all four history macros
+     - 1,990 to 2,085
+     - 2,162 to 2,196
+     - 699
+     - 22%
+   * - time_base
+     - ``time_base``
+     - 2,085 to 2,351
+     - 1,800 to 2,408
+     - 49,067
+     - 30%
+   * - trip_out
+     - ``trip_out``
+     - 1,990 to 2,351
+     - 2,408 to 2,419
+     - 2,159
+     - 53%
+   * - register_hub
+     - ``reg_hub``, ``ring_if``
+     - 340 to 765
+     - 1,399 to 1,444
+     - 10,400
+     - 54%
+   * - register_west
+     - ``u_request_station0``, ``u_answer_station0``
+     - 701 to 765
+     - 1,686 to 1,761
+     - 2,731
+     - 57%
+   * - register_east
+     - ``u_request_station2``, ``u_answer_station2``
+     - 3,095 to 3,159
+     - 1,686 to 1,761
+     - 2,731
+     - 57%
+   * - iq_path
+     - ``iq_path`` with ``dir_torque``, but the history stations
+     - 2,351 to 3,090
+     - 1,546 to 2,162
+     - 248,264
+     - 55%
+
+Notes on the regions:
+
+* The capture registers stand at their pads in two rows, so their region is mostly empty.
+* Each macro's read register lies in the three rows under its read pins, at most 0.82 mm from the farthest
+  pin. The hop from the pins is the tightest segment of the chip (see Segment timing) and closes only
+  with each bit near its own pin.
+* The record write station lies between ``set_cdc`` and ``rec_capture``, 60 to 160 um west of the middle
+  of the strip (x 2,170), which lies half-way between the outer write pins of the two records.
+* The RTL has a request station (address, enable and write) in each history pair. Their inputs are the
+  same, and synthesis merges those of ``g_pair[0]`` into those of ``g_pair[1]``, so one request station
+  drives all four macros. ``history_request`` between the pairs takes the request registers of either
+  pair and holds both at 43% should a later synthesis keep them, so the request path has one station and
+  one region either way. Each macro's station region also takes the macro's 211 tie cells, which belong
+  next to its pins.
+* ``rec_readout`` stays clear of the readout clock's root cells, which the flow fixes in front of the
+  ``rd_clk`` pad, and ``register_hub`` stays clear of the ring clock's root at the west edge.
+* ``iq_path`` sits on the iq_path side between ``time_base`` and ``register_east``. Its region holds
+  ``dir_torque`` (``u_iq_path.u_torque``) with the other units, apart from the history stations.
+  ``dir_torque`` takes DIR_PICKUP and the supervision settings from the register block of ``iq_path``
+  (``u_iq_path.u_registers``), which is served by register station 2.
+* The clock and reset cells and the buffers that repair and the clock tree add are not fenced.
+
 Long buses
 ----------
 
-Every bus over 1 mm is listed with its stations. The plan is frozen with the floorplan, and each bus is
-kept in the routed chip without multicycle exceptions.
+Every bus and every net between units that runs over 1 mm in this floorplan is listed with its stations,
+apart from the nets named at the end of this section. The plan is frozen with the floorplan and its
+placement regions, and each bus is kept in the routed chip without timing exceptions. This is the
+second bus plan. The routed top of run 010 missed the first, frozen at commit 49fba3b, on every row, and the
+first plan is kept below with the measurements that led to this revision.
+
+Cycles count the clock edges from the register that launches a bus to the register or macro that takes
+it, stations included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - from, to
+     - length
+     - stations
+     - layers
+     - cycles
+   * - sample port
+     - 16 + 2
+     - sample pads (``p2c``) to the capture registers
+     - up to 1.52 mm
+     - none
+     - Metal3 to Metal5
+     - 1 smp_clk, after the board's 18 ns
+   * - readout port
+     - 16 + 1
+     - ``rec_readout`` output registers to the readout pads (``c2p``)
+     - up to 1.26 mm
+     - none
+     - Metal3 to Metal5
+     - 1 rd_clk, ahead of the board's 8 ns
+   * - sample word
+     - 16 + 2
+     - capture registers at the sample pads to set assembly at the channel bottom
+     - up to 1.34 mm
+     - none
+     - Metal3 to Metal5
+     - 1 smp_clk
+   * - set to lanes
+     - 96 + 1
+     - ``set_cdc`` up the channel to the lanes' east pins
+     - up to 3.54 mm
+     - channel top, lane array
+     - Metal3 to Metal5
+     - 3, on the trip path
+   * - set to iq_path and trip_out
+     - 96 + 3
+     - ``set_cdc`` through the channel-top station to ``iq_path`` and ``trip_out``
+     - up to 4.42 mm
+     - one at the channel top
+     - Metal3 to Metal5
+     - 2, on the trip path
+   * - record write
+     - 96 + 3
+     - ``set_cdc`` to the write pins of the four record macros
+     - up to 2.74 mm
+     - one at the middle of the strip
+     - Metal3 to Metal5
+     - 2, off the trip path
+   * - record fields
+     - 20 + 6 + 2
+     - ``rec_capture`` (index, arrivals, PPS lost, sample loss) to the write pins of macros 1 and 3
+     - up to 2.00 mm
+     - none
+     - Metal3 to Metal5
+     - 1, off the trip path
+   * - record controls
+     - 2 x (11 + 2)
+     - ``rec_capture`` to the address and enable pins of the four record macros
+     - up to 1.93 mm
+     - none
+     - Metal3 to Metal5
+     - 1, off the trip path
+   * - record read
+     - 256 + 1 into read station 0, 128 + 1 after it
+     - record read registers to ``rec_readout``
+     - up to 3.79 mm
+     - beside the record capture, beside the readout
+     - Metal3 to Metal5
+     - 3, off the trip path
+   * - history
+     - 4 x (60 + 60) + 11
+     - ``iq_path`` to the four history macros and back
+     - up to 5.46 mm
+     - one per macro on the data and one for the requests of all four
+     - Metal3 to Metal5
+     - 2 each way, inside the read-ahead and write-after, off the trip path
+   * - lane reports
+     - 6 + 6
+     - lane array to ``trip_out`` and ``rec_capture``
+     - up to 3.41 mm
+     - one at the lane array
+     - Metal3 to Metal5
+     - 2, on the trip path
+   * - time
+     - 30
+     - ``time_base`` to the lanes' east pins
+     - up to 2.44 mm
+     - one at the lane array
+     - Metal3 to Metal5
+     - 2, counted in the stamp
+   * - set strobe to the time base
+     - 1
+     - ``set_cdc`` at the channel bottom to ``time_base`` at the north middle
+     - up to 2.75 mm
+     - none
+     - Metal3 to Metal5
+     - 1, the time of a set is the count during its cycle 1
+   * - register bus
+     - 26 out, 17 back
+     - ``reg_hub`` at the west end to ``iq_path`` and back
+     - up to 5.98 mm
+     - west end, channel column, east side
+     - Metal3 to Metal5
+     - 4 each way, off the trip path
+   * - register taps at the lanes
+     - 6 x 21 out, 6 x 17 back
+     - station 0 to the lanes' register pins and back
+     - up to 1.61 mm
+     - none
+     - Metal3 to Metal5
+     - 1 each way, off the trip path
+   * - register taps by the channel
+     - 26 out, 3 x 17 back
+     - station 1 to ``set_cdc``, ``time_base`` and ``rec_capture`` and back
+     - up to 1.55 mm
+     - none
+     - Metal3 to Metal5
+     - 1 each way, off the trip path
+   * - time restart and PPS lost
+     - 1 + 1
+     - ``time_base`` to ``rec_capture``
+     - up to 2.48 mm
+     - none
+     - Metal3 to Metal5
+     - 1, off the trip path
+   * - traveling-wave mask state
+     - 1
+     - ``set_cdc`` to ``reg_hub``
+     - up to 2.74 mm
+     - none
+     - Metal3 to Metal5
+     - 1, read on the ring
+   * - loop mask state
+     - 1
+     - ``iq_path`` to ``reg_hub``
+     - up to 4.46 mm
+     - none
+     - Metal3 to Metal5
+     - 1, read on the ring
+   * - record read request
+     - 1 + 11 + 1 out, 1 + 11 back
+     - ``rec_readout`` to ``rec_capture`` (request, address, done) and back (start, first address)
+     - up to 1.47 mm
+     - none
+     - Metal3 to Metal5
+     - 1 each way, off the trip path
+   * - loop decisions
+     - 1 + 6 + 1
+     - ``dir_torque`` to ``trip_out``
+     - up to 3.19 mm
+     - none
+     - Metal3 to Metal5
+     - 1, on the trip path
+   * - group exchange
+     - 6 x 21
+     - each lane's filter output to the lanes of its group
+     - up to 1.21 mm
+     - none
+     - Metal3 to Metal5
+     - 1, on the trip path
+   * - inside iq_path
+     - 2 x 20 + 2 x 20, 2 x 21 + 20 + 2
+     - ``iq_loops`` and ``iq_history`` to ``iq_distance``, ``iq_distance`` to ``dir_torque``
+     - up to 1.36 mm
+     - none
+     - Metal2 to Metal5
+     - 1, the deltas on the trip path
+
+The global router has one layer range for signal nets and one for clock nets, and none for a single net.
+At every global route call (the flow's, each hold-fix round's and the ECO's) ``flow/minke/long_nets.tcl``
+types every signal net whose pins span more than 50 um (half-perimeter of their box) as a clock net for
+that call, and the clock range is Metal3 to Metal5 (``set_routing_layers -clock Metal3-Metal5``). These
+nets get guides on Metal3 to Metal5 plus pin access, and detailed routing follows the guides. Since the
+nets are typed again at each call, a net that repair splits at a repeater is judged by its own span. Other
+signals keep Metal2 to Metal5, so Metal2 stays for pin access and the rows' local wiring. The row inside
+``iq_path`` is planned on Metal2 to Metal5, because its fence lets some of its nets stay under 50 um. Run
+013, routed without regions and with the span set to 150 um, had 0 to 17% of each bus's wire off Metal3 to
+Metal5. The release run is the first to route with 50 um.
+
+Lengths
+~~~~~~~
+
+A bus's length is the sum of its hops, from the launching registers through the stations to the far end,
+pin to pin and Manhattan, the way the check measures it. Each hop is taken at the largest distance between
+any point of its start and any point of its end, where a start or end is a region's rectangle (see
+Placement regions) or the placed pins of a macro, lane or pad below. The ends in ``iq_path`` were taken
+over the whole iq_path side with the channel column and both bands (x 2,085 to 4,000, y 1,247 to 2,196),
+which holds the ``iq_path`` region, so those rows are upper bounds and the loosest of the table (history,
+register bus, loop mask state and loop decisions). The row inside ``iq_path`` is the region's
+half-perimeter, 739 + 616 um. A history station to its macro is taken to the far edge of the macro's
+outline, since the table gives the pins of a pair. Where a bus runs both ways or splits, its longest way
+counts, and the sum is rounded up to 10 um. With every fenced instance inside its region, no routed bus
+can be longer than its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins (floorplan database)
+     - x (um)
+     - y (um)
+   * - sample pads, ``p2c``
+     - 525 to 1,965
+     - 314
+   * - readout pads, ``c2p``
+     - 2,375 to 3,815
+     - 317
+   * - record macros, write data
+     - 439 to 3,901
+     - 580
+   * - record macros, address, enable and write enables
+     - 812 to 3,528
+     - 580
+   * - history pair 0, write and read data
+     - 344 to 1,946
+     - 2,239
+   * - history pair 1, write and read data
+     - 2,394 to 3,997
+     - 2,239
+   * - history macros, address, enable and write enables
+     - 717 to 3,624
+     - 2,239
+   * - lanes, ``smp_data`` and ``set_valid`` (east edges)
+     - 1,164, 1,604, 2,044
+     - 1,548 to 1,898
+   * - lanes, ``time_ns`` (east edges)
+     - 1,164, 1,604, 2,044
+     - 1,356 to 1,542 and 1,904 to 2,090
+   * - lanes, ``arr_valid`` and ``arr_forward``
+     - 1,049 to 1,953
+     - 1,324 (lower row) and 2,122 (upper row)
+   * - lanes, register pins
+     - 822 to 1,870
+     - 1,324 (lower row) and 2,122 (upper row)
+   * - lanes, group exchange (west edges)
+     - 805, 1,245, 1,685
+     - 1,779 to 2,106 (upper row), 1,340 to 1,667 (lower row)
+
+The group exchange is taken over the listed ranges, from lane 2's west edge to lane 0's, 880 + 327 um.
+
+Segment timing
+~~~~~~~~~~~~~~
+
+Each segment between two stations closes in one period at the slow corner (1.08 V, 125 C) with the
+specification's setup uncertainty of 0.35 ns and the 5% derate of sign-off on the data path:
+
+.. math::
+
+   1.05\,(t_{clock\ to\ output} + t_{wire} + t_{logic} + t_{setup}) \le 11.111 - 0.35 = 10.761\ ns
+
+The setup time is derated with the rest, which errs on the safe side. Clock skew is not in the sum. The
+sign-off timing of the propagated clock tree holds it. The sample word on smp_clk has 39.65 ns. The two
+port rows are timed by sign-off against the board's budgets in the constraints, with at most 1.02 and
+0.84 ns of wire. The terms come from the kit and the lane's timing view:
+
+* Wire, 0.67 ns per mm. A chain of sg13g2_buf_4 every 0.5 mm on Metal3 (1.543 ohm and 0.183 fF per um in
+  the platform's ``setRC.tcl``, the most resistive of the three bus layers) between two sg13g2_sdfrbpq_1,
+  timed by OpenSTA with the slow Liberty and the wire as distributed RC, grows by 0.67 ns per mm between
+  1 and 3 mm. With sg13g2_buf_8 the same chain grows by 0.44 ns per mm, and on Metal4 with sg13g2_buf_4 by
+  0.61 ns per mm.
+* Registers, from the same chain: clock to output 0.31 ns, setup 0.38 ns.
+* Macros: a 512x64 read takes 6.73 ns and a 2048x64 read 9.29 ns, both from the slow Liberty at a small
+  load. The macro drives the hop's wire itself, so the wire of a read hop is added at 0.67 ns per mm. The
+  data and address setups are negative and count as 0, and the enables need up to 0.97 ns.
+* Lanes (slow view at 10 fF): outputs at most 1.76 ns after the clock (``arr_valid``), input setup 1.13 ns
+  at ``set_valid`` and at most 0.03 ns at every other bus pin.
+* Logic, 0.35 ns a gate level (sg13g2_mux2_1 at 10 fF), counted for each segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - segment
+     - length (mm)
+     - delay (ns)
+     - margin (ns)
+   * - sample word
+     - capture registers to set assembly
+     - 1.34
+     - 1.59
+     - 37.99
+   * - set to lanes
+     - set_cdc to the channel-top station
+     - 1.51
+     - 1.70
+     - 8.97
+   * -
+     - channel top to the lane-array station
+     - 0.72
+     - 1.17
+     - 9.53
+   * -
+     - lane-array station to the lane pins
+     - 1.30
+     - 2.31
+     - 8.34
+   * - set to iq_path and trip_out
+     - set_cdc to the channel-top station
+     - 1.51
+     - 1.70
+     - 8.97
+   * -
+     - channel top to iq_path and trip_out
+     - 2.90
+     - 6.13
+     - 4.32
+   * - record write
+     - set_cdc to the write station
+     - 0.61
+     - 1.10
+     - 9.60
+   * -
+     - write station to the record macros
+     - 2.12
+     - 1.73
+     - 8.94
+   * - record fields
+     - rec_capture to macros 1 and 3
+     - 1.99
+     - 1.65
+     - 9.03
+   * - record controls
+     - rec_capture to the four macros
+     - 1.92
+     - 2.92
+     - 7.70
+   * - record read
+     - read pins to the read registers
+     - 0.82
+     - 10.22
+     - 0.03
+   * -
+     - read registers to read station 0
+     - 2.40
+     - 2.65
+     - 7.98
+   * -
+     - read station 0 to read station 1
+     - 0.46
+     - 1.00
+     - 9.71
+   * -
+     - read station 1 to rec_readout
+     - 0.91
+     - 1.65
+     - 9.03
+   * - history
+     - quantities to a macro's station
+     - 4.61
+     - 4.13
+     - 6.42
+   * -
+     - a macro's station to its macro
+     - 0.85
+     - 0.89
+     - 9.83
+   * -
+     - a macro to its station
+     - 0.85
+     - 7.68
+     - 2.70
+   * -
+     - a macro's station to iq_path
+     - 4.61
+     - 5.18
+     - 5.32
+   * -
+     - iq_history to the request station
+     - 2.96
+     - 2.67
+     - 7.96
+   * -
+     - request station to the four macros
+     - 1.69
+     - 2.76
+     - 7.86
+   * - lane reports
+     - lane pins to the report station
+     - 1.65
+     - 3.24
+     - 7.36
+   * -
+     - report station to trip_out and rec_capture
+     - 1.76
+     - 2.57
+     - 8.07
+   * - time
+     - time_base to the time station
+     - 0.92
+     - 1.30
+     - 9.40
+   * -
+     - time station to the lane pins
+     - 1.51
+     - 1.35
+     - 9.34
+   * - set strobe to the time base
+     - set_cdc to time_base
+     - 2.74
+     - 3.23
+     - 7.37
+   * - register bus
+     - hub to station 0
+     - 0.79
+     - 1.22
+     - 9.48
+   * -
+     - station 0 to station 1
+     - 2.04
+     - 2.06
+     - 8.60
+   * -
+     - station 1 to station 2
+     - 1.56
+     - 1.73
+     - 8.94
+   * -
+     - station 2 to iq_path
+     - 1.59
+     - 2.80
+     - 7.82
+   * -
+     - iq_path to station 2
+     - 1.59
+     - 1.75
+     - 8.92
+   * -
+     - station 2 to station 1
+     - 1.56
+     - 2.43
+     - 8.21
+   * -
+     - station 1 to station 0
+     - 2.04
+     - 3.11
+     - 7.50
+   * -
+     - station 0 to the hub
+     - 0.79
+     - 2.27
+     - 8.38
+   * - register taps at the lanes
+     - station 0 to the lane pins
+     - 1.61
+     - 2.47
+     - 8.17
+   * -
+     - lane pins to station 0
+     - 1.60
+     - 4.26
+     - 6.29
+   * - register taps by the channel
+     - station 1 to the three units
+     - 1.55
+     - 2.78
+     - 7.85
+   * -
+     - the three units to station 1
+     - 1.55
+     - 2.43
+     - 8.21
+   * - time restart and PPS lost
+     - time_base to rec_capture
+     - 2.47
+     - 3.05
+     - 7.56
+   * - traveling-wave mask state
+     - set_cdc to reg_hub
+     - 2.74
+     - 5.32
+     - 5.17
+   * - loop mask state
+     - iq_path to reg_hub
+     - 4.46
+     - 6.48
+     - 3.96
+   * - record read request
+     - rec_readout to rec_capture
+     - 1.46
+     - 2.72
+     - 7.90
+   * -
+     - rec_capture to rec_readout
+     - 1.46
+     - 2.37
+     - 8.27
+   * - loop decisions
+     - dir_torque to trip_out
+     - 3.18
+     - 3.17
+     - 7.43
+   * - group exchange
+     - lane to lane in a group
+     - 1.21
+     - 2.60
+     - 8.03
+
+The tightest segment is a record macro's read into its read register, 0.03 ns at the region's far corner.
+The read rows do not bound each bit to its own pins, so this hop stands only with each bit placed near its
+pin, where 0.15 mm leaves 0.50 ns, and the release run's sign-off decides it. The next is a history
+macro's read into its station, 2.70 ns. The channel-top segment into ``iq_path`` ends in the decimator's
+22-bit accumulation of 16-bit samples over 50 sets, counted as ten gate levels (3.50 ns), because the kit
+has no full-adder cell. The history write and read segments are listed for the farthest macro.
+
+Checking the routed chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/bus_plan`` walks each row on the routed top from its launching registers through its stations to
+its far end and measures it pin to pin. A row fails when it is longer than planned, when it passes another
+number of stations, or when too much of its wire lies off its planned layers. Wire on Metal1 or Metal2 that
+lies within 10 um of a pin of its own net (inside the pin's box grown by 10 um on every side) is pin access.
+The check reports it apart and does not count it as off the plan, because a cell pin in the rows reaches
+Metal3 only through a short Metal2 piece. The rest of the wire off the planned layers must stay at or under
+2% of the bus's routed wire, and at or under 50 um on any one net of the bus, so that a single net cannot
+hide a long run on Metal2 in a wide bus. 50 um is the span under which the flow leaves a net on Metal2 to
+Metal5. The check reports the worst net of each bus and reads the figures from this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - figure
+   * - pin access on Metal1 and Metal2
+     - within 10 um of a pin of the net
+   * - off the planned layers, beyond pin access
+     - at most 2% of the bus's wire
+   * - off the planned layers on one net, beyond pin access
+     - at most 50 um of the net's wire
+
+It also reads both modes' constraints and fails on any false path, maximum or minimum delay or multicycle
+path that names a register, pin or net of a bus, or that names one clock alone at both ends, which covers
+every bus of that clock. Clock groups, and exceptions between two different clocks (the crossings of
+smp_clk and ring_clk with clk), name no bus object. The check lists them and does not count them.
+
+These nets over 1 mm are not listed, for the reasons given:
+
+* Clock and reset nets are built by the clock tree and the reset buffering.
+* ``test_mode``, ``scan_en`` and the scan chains between the east pads and the lanes are static in
+  functional operation or run only in shift at 25 MHz, and the chains are stitched after placement.
+* Nets inside one unit of ``iq_path`` stay within its region, at most 1.36 mm, and are timed by sign-off
+  with the unit's logic.
+
+First plan
+~~~~~~~~~~
+
+The first plan was frozen with the first floorplan at commit 49fba3b. Its lengths were estimates, not
+distances in that floorplan, and it asked for a station in each half of the strip on the record write bus.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +1301,9 @@ unit answers with a one-cycle acknowledge and needs no other control.
 The routed chip against the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan stays as it was frozen with the floorplan, and the routed top does not keep it. The bus-plan check
-(``scripts/bus_plan``) on run 010 measures each bus from its first register through its stations to its
-far end, pin to pin, and the share of its routed wire off the planned layers:
+The routed top of run 010 does not keep the first plan. The bus-plan check (``scripts/bus_plan``) on run 010
+measures each bus from its first register through its stations to its far end, pin to pin, and the share
+of its routed wire off the planned layers:
 
 .. list-table::
    :header-rows: 1
@@ -546,21 +1356,22 @@ The causes, as read from run 010's database:
   ``smp_rx`` sits at about (2,217, 1,341) um and ``set_cdc`` at (2,276, 1,464) um in the logic band, not in
   the strip under the sample pads, and the set-top station beside ``set_cdc`` rather than at the channel
   top. The sample word therefore runs 1 mm north from its pads, and the set reaches the lanes over 2.66 mm.
-* Even placed as planned, the set bus could not keep 1.6 mm: from the channel bottom to lane 0's pins the
-  floorplan's own distances (the channel about 0.8 mm tall, the lane array 1.24 mm wide) add to at least
-  2.4 mm.
+* Even placed as planned, the set bus could not keep 1.6 mm. Lane 0's set pins on its east edge at x 1,164
+  lie at least 780 + 1,023 um, 1.80 mm, from the nearest corner of ``set_cdc`` at (1,944, 525).
 * The flow routes every signal on Metal2 to Metal5, and the global router picks the layer by congestion.
   OpenROAD sets routing layers for the whole design, not for a net, so no bus keeps to a planned layer
   range.
-* The record write bus has one station, in the strip at (2,218, 562) um, where the plan asks one in each
-  half of the strip; the RTL was written with one.
+* The record write bus has one station, in the mouth of the record channel at (2,218, 562) um, where the
+  plan asks one in each half of the strip. The RTL was written with one.
 
 Every bus meets functional setup and hold at every corner in the sign-off of run 010 without a multicycle
 exception (none stands in either mode's constraints), so none of these misses costs a cycle and the trip
-latency stays 16. Keeping
-the plan would take placement regions for the strip units and the stations, a second record write
-station in the RTL, and per-net layer ranges that the router does not offer; the miss stands in
-``signoff/pending`` and the README.
+latency stays 16. The plan above answers each cause. The strip units, the stations and the far ends of the
+long nets are fenced into regions, every length is derived from the floorplan, the record write bus is
+planned with the one station that the RTL has, and the flow types the long nets so that global routing
+gives them Metal3 to Metal5. The second
+plan has not yet been measured on a routed top, so the miss stands in ``signoff/pending`` and the README
+until it is.
 
 Power
 -----
@@ -622,6 +1433,9 @@ Budgets
      - 52% of the core, lanes counted as macros
    * - IR drop
      - 2.5% top, 0.5% lane
+   * - load
+     - every driver under 90% of its Liberty limit on sign-off's parasitics after the ECO (the limit is
+       300 fF for each unit of drive strength in this kit)
 
 RTL freeze
 ----------

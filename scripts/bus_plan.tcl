@@ -4,8 +4,55 @@ proc finish {message} {
 }
 
 # PLAN
-# The list-table under the heading "Long buses", one row a bus: bus, width, from and to, length,
-# stations, layers, cycles.
+# The section "Long buses" up to the next heading of its level. Its first list-table with the bus columns
+# is the plan, one row a bus: bus, width, from and to, length, stations, layers, cycles. Its list-table with
+# the columns rule and figure gives the pin-access reach, the share of a bus's wire allowed off the planned
+# layers and the length of one net's wire allowed off them.
+proc read_tables {lines} {
+  set tables {}
+  set rows {}
+  set row {}
+  set in_table 0
+  foreach line [concat $lines [list "end of section"]] {
+    if {[string match ".. list-table::*" [string trim $line]]} {
+      if {$row ne ""} {
+        lappend rows $row
+      }
+      if {[llength $rows]} {
+        lappend tables $rows
+      }
+      set rows {}
+      set row {}
+      set in_table 1
+      continue
+    }
+    if {!$in_table || [regexp {^\s+:[a-z-]+:} $line]} {
+      continue
+    }
+    if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+      if {$row ne ""} {
+        lappend rows $row
+      }
+      set row [list [string trim $cell]]
+    } elseif {[regexp {^\s+- (.*)$} $line -> cell] && $row ne ""} {
+      lappend row [string trim $cell]
+    } elseif {[regexp {^\s+(\S.*)$} $line -> more] && $row ne ""} {
+      lset row end "[lindex $row end] [string trim $more]"
+    } elseif {[string trim $line] ne ""} {
+      if {$row ne ""} {
+        lappend rows $row
+      }
+      if {[llength $rows]} {
+        lappend tables $rows
+      }
+      set rows {}
+      set row {}
+      set in_table 0
+    }
+  }
+  return $tables
+}
+
 proc read_plan {file} {
   set channel [open $file]
   set lines [split [read $channel] \n]
@@ -15,41 +62,61 @@ proc read_plan {file} {
   if {$start < 0 || ![regexp {^-+$} [lindex $lines [expr {$start + 1}]]]} {
     finish "no section \"Long buses\" in $file"
   }
-  set rows {}
-  set row {}
-  set in_table 0
-  foreach line [lrange $lines [expr {$start + 2}] end] {
-    if {[string match ".. list-table::*" [string trim $line]]} {
-      set in_table 1
-      continue
-    }
-    if {!$in_table} {
-      continue
-    }
-    if {[regexp {^\s+:[a-z-]+:} $line]} {
-      continue
-    }
-    if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
-      if {$row ne ""} {
-        lappend rows $row
-      }
-      set row [list [string trim $cell]]
-    } elseif {[regexp {^\s+- (.*)$} $line -> cell]} {
-      lappend row [string trim $cell]
-    } elseif {[regexp {^\s+(\S.*)$} $line -> more] && $row ne ""} {
-      lset row end "[lindex $row end] [string trim $more]"
-    } elseif {[string trim $line] ne ""} {
+  set section {}
+  foreach line [lrange $lines [expr {$start + 2}] end] next [lrange $lines [expr {$start + 3}] end] {
+    set heading [expr {[string trim $line] ne "" && [string length $next] >= [string length $line]}]
+    if {$heading && [regexp {^-+$} $next]} {
       break
     }
+    lappend section $line
   }
-  if {$row ne ""} {
-    lappend rows $row
+
+  set buses {}
+  set rules {}
+  foreach table [read_tables $section] {
+    set header [lindex $table 0]
+    if {$header eq {bus width {from, to} length stations layers cycles} && $buses eq ""} {
+      set buses [lrange $table 1 end]
+    } elseif {$header eq {rule figure} && $rules eq ""} {
+      set rules [lrange $table 1 end]
+    }
   }
-  set header [lindex $rows 0]
-  if {$header ne {bus width {from, to} length stations layers cycles}} {
-    finish "the bus table in $file has the columns {$header}"
+  if {$buses eq ""} {
+    finish "no table of the bus columns under \"Long buses\" in $file"
   }
-  return [lrange $rows 1 end]
+  return [list $buses $rules]
+}
+
+# The pin-access rule: the two lowest layers, the reach from a pin in um, the largest share in percent
+# of a bus's routed wire and the most wire in um of one net that may lie off its planned layers beyond pin
+# access.
+proc access_rule {rules file} {
+  set reach ""
+  set limit ""
+  set net_limit ""
+  foreach row $rules {
+    lassign $row rule figure
+    if {[regexp {^pin access on (Metal[1-5]) and (Metal[1-5])$} $rule -> low high]} {
+      if {![regexp {^within ([0-9.]+) um of a pin of the net$} $figure -> reach]} {
+        finish "pin-access figure \"$figure\" is not understood"
+      }
+      set access_layers [list $low $high]
+    } elseif {$rule eq "off the planned layers, beyond pin access"} {
+      if {![regexp {^at most ([0-9.]+)% of the bus's wire$} $figure -> limit]} {
+        finish "off-plan figure \"$figure\" is not understood"
+      }
+    } elseif {$rule eq "off the planned layers on one net, beyond pin access"} {
+      if {![regexp {^at most ([0-9.]+) um of the net's wire$} $figure -> net_limit]} {
+        finish "per-net figure \"$figure\" is not understood"
+      }
+    } else {
+      finish "rule \"$rule\" is not understood"
+    }
+  }
+  if {$reach eq "" || $limit eq "" || $net_limit eq ""} {
+    finish "no pin-access rule, off-plan limit and per-net limit under \"Long buses\" in $file"
+  }
+  return [list $access_layers $reach $limit $net_limit]
 }
 
 # Stations as the plan words them, as a least and a most count.
@@ -82,10 +149,16 @@ proc planned_layers {text} {
 }
 
 # PATHS
-# Each bus as registers found by name: where it starts, its stations in order and where it ends. An end
-# or start on a macro or lane is its instance and pin names. Where the register bus has two
-# directions, both are judged.
+# Each bus as registers found by name: where it starts, its stations in order and where it ends, and the
+# walk's depth where its logic is deeper than the default. An end or start on a macro, lane or pad is its
+# instance and pin names. Where a bus runs both ways, or splits, each way is judged.
 set paths {
+  {sample port} {
+    {{pins {^u_pad_smp_(data_[0-9]+|frame|valid)$} {^p2c$}} {} {regs {^u_core/u_smp_rx/capture_(data|frame|valid)}}}
+  }
+  {readout port} {
+    {{regs {^u_core/u_rec_readout/rd_(data|valid)}} {} {pins {^u_pad_rd_(data_[0-9]+|valid)$} {^c2p$}}}
+  }
   {sample word} {
     {{regs {^u_core/u_smp_rx/capture_(data|frame|valid)}} {} {regs {^u_core/u_smp_rx/buffer_}}}
   }
@@ -94,10 +167,23 @@ set paths {
      {{^u_core/u_set_top_station\.q} {^u_core/u_set_lane_station\.q}}
      {pins {^u_core/u_lane[0-5]$} {^(smp_data|set_valid)}}}
   }
+  {set to iq_path and trip_out} {
+    {{regs {^u_core/u_set_cdc/set_(data|valid|restart|tw_open)}}
+     {{^u_core/u_set_top_station\.q}}
+     {regs {^u_core/u_(iq_path|trip_out)\.}} 4}
+  }
   {record write} {
     {{regs {^u_core/u_set_cdc/set_data}}
      {{^u_core/u_record_write_station\.q}}
      {pins {^u_core/u_rec_capture/u_macro[0-3]/u_macro$} {^A_DIN}}}
+  }
+  {record fields} {
+    {{regs {^u_core/u_rec_capture/(index_q|arrival_q|pps_lost_q|sample_loss_q)}} {}
+     {pins {^u_core/u_rec_capture/u_macro[13]/u_macro$} {^A_DIN}}}
+  }
+  {record controls} {
+    {{regs {^u_core/u_rec_capture/(address_q|enable_q|write_q)}} {}
+     {pins {^u_core/u_rec_capture/u_macro[0-3]/u_macro$} {^A_(ADDR|MEN|WEN|REN)}}}
   }
   {record read} {
     {{regs {^u_core/u_rec_capture/read_word_q}}
@@ -108,6 +194,12 @@ set paths {
     {{regs {^u_core/u_iq_path\.u_loops/quantity_[vr]}}
      {{^u_core/u_iq_path\.u_history/g_pair\[[01]\]\.g_macro\[[01]\]\.station_data}}
      {pins {^u_core/u_iq_path\.u_history/.*u_macro/u_macro$} {^A_DIN}}}
+    {{pins {^u_core/u_iq_path\.u_history/.*u_macro/u_macro$} {^A_DOUT}}
+     {{^u_core/u_iq_path\.u_history/g_pair\[[01]\]\.g_macro\[[01]\]\.read_held}}
+     {regs {^u_core/u_iq_path\.u_history/history_[vr]}} 6}
+    {{regs {^u_core/u_iq_path\.u_history/(request_enable|request_write|write_pointer)}}
+     {{^u_core/u_iq_path\.u_history/g_pair\[[01]\]\.station_(enable|write|address)}}
+     {pins {^u_core/u_iq_path\.u_history/.*u_macro/u_macro$} {^A_(ADDR|MEN|WEN|REN)}}}
   }
   {lane reports} {
     {{pins {^u_core/u_lane[0-5]$} {^arr_(valid|forward)$}}
@@ -130,13 +222,48 @@ set paths {
      {{^u_core/u_answer_station2\.q} {^u_core/u_answer_station1\.q} {^u_core/u_answer_station0\.q}}
      {regs {^u_core/u_reg_hub/}}}
   }
+  {register taps at the lanes} {
+    {{regs {^u_core/u_request_station0\.q}} {} {pins {^u_core/u_lane[0-5]$} {^reg_}} 4}
+    {{pins {^u_core/u_lane[0-5]$} {^reg_(ack|read_data)}} {} {regs {^u_core/u_answer_station0\.q}} 4}
+  }
+  {register taps by the channel} {
+    {{regs {^u_core/u_request_station1\.q}} {} {regs {^u_core/u_(set_cdc|time_base|rec_capture)/}} 4}
+    {{regs {^u_core/u_(set_cdc|time_base|rec_capture)/reg_(ack|read_data)}} {}
+     {regs {^u_core/u_answer_station1\.q}} 4}
+  }
+  {time restart and PPS lost} {
+    {{regs {^u_core/u_time_base/(time_restart|pps_lost)}} {} {regs {^u_core/u_rec_capture/}}}
+  }
+  {traveling-wave mask state} {
+    {{regs {^u_core/u_set_cdc/good_sets}} {} {regs {^u_core/u_reg_hub/ring_read_data}} 10}
+  }
+  {loop mask state} {
+    {{regs {^u_core/u_iq_path\.u_(history/sample_count|registers/break_pending)}} {}
+     {regs {^u_core/u_reg_hub/ring_read_data}} 10}
+  }
+  {record read request} {
+    {{regs {^u_core/u_rec_readout/(read_request|read_address|readout_done)}} {}
+     {regs {^u_core/u_rec_capture/}}}
+    {{regs {^u_core/u_rec_capture/(readout_start|first_q)}} {} {regs {^u_core/u_rec_readout/}}}
+  }
+  {loop decisions} {
+    {{regs {^u_core/u_iq_path\.u_torque/loop_(valid|trip|open)}} {} {regs {^u_core/u_trip_out\.}}}
+  }
+  {inside iq_path} {
+    {{regs {^u_core/u_iq_path\.u_(loops/quantity_[vr]|history/history_[vr])}} {}
+     {regs {^u_core/u_iq_path\.u_distance/}} 24}
+    {{regs {^u_core/u_iq_path\.u_distance/(delta_|replica|pick)}} {} {regs {^u_core/u_iq_path\.u_torque/}} 24}
+  }
+  {group exchange} {
+    {{pins {^u_core/u_lane[0-5]$} {^ds_out}} {} {pins {^u_core/u_lane[0-5]$} {^ds_[abc]}}}
+  }
 }
 
 # NETLIST WALK
 # Data moves from the sources through combinational cells to the next register, macro or lane pin.
 # Buffers, inverters and delay cells are repeaters and count no depth; other gates count one each, and
-# the walk stops three gates deep.
-set max_depth 3
+# the walk stops three gates deep unless the path gives its own depth.
+set default_depth 3
 
 proc is_repeater {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
@@ -206,10 +333,9 @@ proc matches {iterm spec} {
 }
 
 # Walks from SOURCES, output pins each with the distance that the data has come so far, to the input
-# pins that SPEC matches. Returns those pins, each with the distance to it along the way it came
-# (Manhattan from pin to pin, in um), and the nets between.
-proc walk {sources spec} {
-  global max_depth
+# pins that SPEC matches, at most MAX_DEPTH gates deep. Returns those pins, each with the distance to it
+# along the way it came (Manhattan from pin to pin, in um), and the nets between.
+proc walk {sources spec max_depth} {
   set ::stops {}
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set queue {}
@@ -276,39 +402,110 @@ proc stop_summary {} {
   return [join [lmap item [lrange $items 0 2] {format "%s (%d)" {*}$item}] ", "]
 }
 
-# Routed length of NETS on each layer, in um.
-proc layer_lengths {nets} {
+# Routed length of each of NETS on each layer, in um, and the part of it on the ACCESS layers that lies
+# within REACH um of a pin of its own net (inside the pin's box grown by REACH on every side). Returns a
+# dictionary from net name to the two dictionaries by layer.
+proc layer_lengths {nets access reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set lengths {}
+  set margin [expr {round($reach * $dbu)}]
+  set result {}
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   foreach name $nets {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
+    }
+    set lengths {}
+    set near {}
+    set zones {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend zones [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $shape]} {
         set segment [$shape cget -shape]
-        if {![$segment isVia]} {
-          set layer [[$segment getTechLayer] getName]
-          set value [expr {double([$segment getLength]) / $dbu}]
-          if {[dict exists $lengths $layer]} {
-            set value [expr {$value + [dict get $lengths $layer]}]
+        if {[$segment isVia]} {
+          continue
+        }
+        set layer [[$segment getTechLayer] getName]
+        set value [expr {double([$segment getLength]) / $dbu}]
+        dict set lengths $layer [expr {$value + ([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0)}]
+        if {$layer ni $access || $value == 0.0} {
+          continue
+        }
+
+        # The part of the segment's run inside the zones, as a union of intervals along its long side
+        set x0 [$segment xMin]
+        set y0 [$segment yMin]
+        set x1 [$segment xMax]
+        set y1 [$segment yMax]
+        set across [expr {$x1 - $x0 >= $y1 - $y0 ? {y} : {x}}]
+        set intervals {}
+        foreach zone $zones {
+          lassign $zone zx0 zy0 zx1 zy1
+          if {$across eq "y"} {
+            if {$zy1 >= $y0 && $zy0 <= $y1 && $zx1 > $x0 && $zx0 < $x1} {
+              lappend intervals [list [expr {max($zx0, $x0)}] [expr {min($zx1, $x1)}]]
+            }
+          } elseif {$zx1 >= $x0 && $zx0 <= $x1 && $zy1 > $y0 && $zy0 < $y1} {
+            lappend intervals [list [expr {max($zy0, $y0)}] [expr {min($zy1, $y1)}]]
           }
-          dict set lengths $layer $value
+        }
+        set covered 0
+        set reached -1
+        foreach interval [lsort -integer -index 0 $intervals] {
+          lassign $interval low high
+          set low [expr {max($low, $reached)}]
+          if {$high > $low} {
+            incr covered [expr {$high - $low}]
+            set reached $high
+          }
+        }
+        set run [expr {$across eq "y" ? $x1 - $x0 : $y1 - $y0}]
+        if {$covered > 0 && $run > 0} {
+          set part [expr {$value * min(1.0, double($covered) / $run)}]
+          dict set near $layer [expr {$part + ([dict exists $near $layer] ? [dict get $near $layer] : 0.0)}]
         }
       }
     }
+    dict set result $name [list $lengths $near]
   }
-  return $lengths
+  return $result
 }
 
 # SESSION
-set rows [read_plan $plan]
+# Every row is read and checked against its path before the database is, so that a plan the check does
+# not understand fails at once.
+lassign [read_plan $plan] rows rules
+set planned {}
+foreach row $rows {
+  lassign $row bus width ends length_text stations_text layers_text cycles
+  if {![dict exists $paths $bus]} {
+    finish "the plan's bus \"$bus\" has no path in scripts/bus_plan.tcl"
+  }
+  if {[dict exists $planned $bus]} {
+    finish "the plan lists \"$bus\" twice"
+  }
+  if {![regexp {^up to ([0-9.]+) mm$} $length_text -> planned_length]} {
+    finish "length \"$length_text\" of \"$bus\" is not understood"
+  }
+  dict set planned $bus [list $planned_length {*}[planned_stations $stations_text $planned_length] \
+    [planned_layers $layers_text] $stations_text $layers_text]
+}
+lassign [access_rule $rules $plan] access_layers reach off_plan_limit net_limit
+dict for {bus unused} $paths {
+  if {![dict exists $planned $bus]} {
+    finish "the path \"$bus\" has no row in the plan"
+  }
+}
+
 if {[catch {
   foreach library $libraries {
     read_liberty $library
@@ -318,30 +515,18 @@ if {[catch {
   finish $message
 }
 
-# Pin access in the rows takes Metal1 and Metal2 for a few micrometres at each end of a hop. Over a bus
-# of a millimetre or more that stays under 5% of its wire, so a larger share off the planned layers is
-# a bus routed outside its plan.
-set off_plan_limit 5.0
-
 set failed {}
-set judged {}
 set bus_instances {}
-foreach row $rows {
-  lassign $row bus width ends length_text stations_text layers_text cycles
-  if {![dict exists $paths $bus]} {
-    finish "the plan's bus \"$bus\" has no path in scripts/bus_plan.tcl"
-  }
-  lappend judged $bus
-  if {![regexp {^up to ([0-9.]+) mm$} $length_text -> planned_length]} {
-    finish "length \"$length_text\" of \"$bus\" is not understood"
-  }
-  lassign [planned_stations $stations_text $planned_length] least most
-  set layers [planned_layers $layers_text]
+dict for {bus plan_row} $planned {
+  lassign $plan_row planned_length least most layers stations_text layers_text
 
   set direction 0
   foreach path [dict get $paths $bus] {
     incr direction
-    lassign $path start stations end
+    lassign $path start stations end depth
+    if {$depth eq ""} {
+      set depth $default_depth
+    }
     set sources [lmap iterm [sources_of $start] {list $iterm 0.0}]
     set members [lmap source $sources {[[lindex $source 0] getInst] getName}]
     if {[llength $sources] == 0} {
@@ -355,7 +540,7 @@ foreach row $rows {
     set nets {}
     set notes {}
     foreach station $stations {
-      lassign [walk $sources [list regs $station]] reached used
+      lassign [walk $sources [list regs $station] $depth] reached used
       if {[llength $reached] == 0} {
         set present [llength [lsort -unique [lmap iterm [sources_of [list regs $station]] {$iterm getInst}]]]
         lappend notes "no station $station on the path ($present registers of that name in the netlist)"
@@ -372,7 +557,7 @@ foreach row $rows {
         lappend members [[$iterm getInst] getName]
       }
     }
-    lassign [walk $sources $end] reached used
+    lassign [walk $sources $end $depth] reached used
     if {[llength $reached] == 0} {
       puts "BUS_PLAN $bus ($direction): FAIL: the end is not reached, the walk stops at [stop_summary][expr {[llength $notes] ? "; [join $notes {; }]" : ""}]"
       dict set failed $bus 1
@@ -383,13 +568,29 @@ foreach row $rows {
     lappend members {*}[lmap item $reached {[[lindex $item 0] getInst] getName}] {*}$nets
     dict lappend bus_instances $bus {*}[lsort -unique $members]
 
-    set lengths [layer_lengths [lsort -unique $nets]]
+    # Wire off the planned layers counts against both limits unless it is pin access.
+    set lengths {}
     set total 0.0
     set off_plan 0.0
-    dict for {layer value} $lengths {
-      set total [expr {$total + $value}]
-      if {$layer ni $layers} {
-        set off_plan [expr {$off_plan + $value}]
+    set pin_access 0.0
+    set worst_net ""
+    set worst_off 0.0
+    dict for {name per_net} [layer_lengths [lsort -unique $nets] $access_layers $reach] {
+      lassign $per_net net_lengths near
+      set net_off 0.0
+      dict for {layer value} $net_lengths {
+        dict set lengths $layer [expr {$value + ([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0)}]
+        set total [expr {$total + $value}]
+        if {$layer ni $layers} {
+          set access [expr {[dict exists $near $layer] ? [dict get $near $layer] : 0.0}]
+          set off_plan [expr {$off_plan + $value}]
+          set pin_access [expr {$pin_access + $access}]
+          set net_off [expr {$net_off + $value - $access}]
+        }
+      }
+      if {$worst_net eq "" || $net_off > $worst_off} {
+        set worst_net $name
+        set worst_off $net_off
       }
     }
     if {$total == 0.0} {
@@ -398,7 +599,8 @@ foreach row $rows {
       dict set failed $bus 1
       continue
     }
-    set share [expr {100.0 * $off_plan / $total}]
+    set share [expr {100.0 * ($off_plan - $pin_access) / $total}]
+    set access_share [expr {100.0 * $pin_access / $total}]
     set usage [join [lmap {layer value} $lengths {format "%s %.0f%%" $layer [expr {100.0 * $value / $total}]}] ", "]
 
     set misses {}
@@ -411,25 +613,26 @@ foreach row $rows {
     if {$share > $off_plan_limit} {
       lappend misses "layers"
     }
+    if {$worst_off > $net_limit} {
+      lappend misses "net off plan"
+    }
     set verdict [expr {[llength $misses] ? "FAIL ([join $misses {, }])" : "pass"}]
     if {[llength $misses]} {
       dict set failed $bus 1
     }
-    puts [format "BUS_PLAN %s (%d): %s: length %.2f mm (plan %s), stations %d (plan %s), %.1f%% off %s (%s)%s" \
-      $bus $direction $verdict $length $planned_length $count $stations_text $share $layers_text $usage \
-      [expr {[llength $notes] ? "; [join $notes {; }]" : ""}]]
-  }
-}
-dict for {bus unused} $paths {
-  if {$bus ni $judged} {
-    finish "the path \"$bus\" has no row in the plan"
+    puts [format "BUS_PLAN %s (%d): %s: length %.2f mm (plan %s), stations %d (plan %s), %.1f%% off %s,\
+ %.1f%% pin access (%s), worst net %.0f um off (%s)%s" \
+      $bus $direction $verdict $length $planned_length $count $stations_text $share $layers_text $access_share $usage \
+      $worst_off [string map {\\ ""} $worst_net] [expr {[llength $notes] ? "; [join $notes {; }]" : ""}]]
   }
 }
 
-# MULTICYCLE EXCEPTIONS
-# Each mode's constraints as the timer reads them. A multicycle path that names a bus register or one
-# of its nets, or names clocks alone, covers a bus. The timer keeps the constraints of the modes read
-# before, so an exception written again for a later mode is counted once.
+# TIMING EXCEPTIONS
+# Each mode's constraints as the timer reads them. A false path, delay limit or multicycle path that names
+# a bus register, pin or net, or names one clock alone at both ends, leaves a bus segment off its one-cycle
+# budget. Clock groups and exceptions between two different clocks name no bus object and are reported
+# only. The timer keeps the constraints of the modes read before, so an exception written again for a
+# later mode is counted once.
 set exceptions 0
 set seen {}
 set members {}
@@ -448,26 +651,37 @@ foreach sdc $sdc_files {
   set text [string map [list "\\\n" " "] [read $channel]]
   close $channel
   foreach line [split $text \n] {
-    if {![string match set_multicycle_path* $line] || [dict exists $seen $line]} {
+    set command [lindex [split [string trim $line]] 0]
+    if {$command ni {set_false_path set_max_delay set_min_delay set_multicycle_path set_clock_groups}
+        || [dict exists $seen $line]} {
       continue
     }
     dict set seen $line 1
+    set shown [string range [regsub -all {\s+} $line " "] 0 160]
     set objects [regexp -all -inline {get_(cells|pins|nets|ports) \{([^\}]*)\}} $line]
-    set covered [expr {[llength $objects] == 0 ? "every bus of its clocks" : ""}]
-    foreach {match kind name} $objects {
-      if {$kind eq "pins"} {
-        set name [regsub {/[^/]+$} $name ""]
-      }
-      if {[dict exists $members $name]} {
-        set covered [dict get $members $name]
+    set clocks [lsort -unique [regexp -all -inline {get_clocks \{[^\}]*\}} $line]]
+    set covered ""
+    if {[llength $objects] == 0 && $command ne "set_clock_groups" && [llength $clocks] < 2} {
+      set covered "every bus of its clocks"
+    }
+    foreach {match kind names} $objects {
+      foreach name $names {
+        if {$kind eq "pins"} {
+          set name [regsub {/[^/]+$} $name ""]
+        }
+        if {[dict exists $members $name]} {
+          set covered [dict get $members $name]
+        }
       }
     }
     if {$covered ne ""} {
-      puts "BUS_PLAN multicycle on $covered in $sdc: [string range [regsub -all {\s+} $line " "] 0 160]"
+      puts "BUS_PLAN exception on $covered in $sdc: $shown"
       incr exceptions
+    } elseif {[llength $objects] == 0} {
+      puts "BUS_PLAN clock exception, no bus named, in $sdc: $shown"
     }
   }
 }
 
-puts "BUS_PLAN RESULT [llength $judged] [dict size $failed] $exceptions"
+puts "BUS_PLAN RESULT [dict size $planned] [dict size $failed] $exceptions"
 exit 0

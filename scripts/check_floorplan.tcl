@@ -166,6 +166,56 @@ if {![llength $macros]} {
   }
 }
 
+# PLACEMENT REGIONS
+# Every instance that a line of the block's regions.txt names lies wholly inside that line's rectangle.
+# Buffers and delay cells that repair and the clock tree add join no region and are left out.
+set regions_file [file dirname $::env(DESIGN_CONFIG)]/regions.txt
+if {![file exists $regions_file]} {
+  puts "pass  regions: $design plans none (no [file tail $regions_file])"
+} else {
+  set regions {}
+  foreach line [split [read [open $regions_file]] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6 || ![string is double -strict [lindex $line 2]]} {
+      result 0 "regions" "cannot read \"$line\" in [file tail $regions_file]"
+      continue
+    }
+    lassign $line name pattern x0 y0 x1 y1
+    lappend regions [list $name $pattern [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    set members($name) 0
+    set outside($name) {}
+  }
+  result [expr {[llength $regions] > 0}] "regions" "[llength $regions] regions in [file tail $regions_file]"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      continue
+    }
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach entry $regions {
+      lassign $entry name pattern box
+      if {![regexp $pattern $plain]} {
+        continue
+      }
+      incr members($name)
+      lassign $box x0 y0 x1 y1
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $x0 || [$cell yMin] < $y0 || [$cell xMax] > $x1 || [$cell yMax] > $y1} {
+        lappend outside($name) $plain
+      }
+      break
+    }
+  }
+  foreach entry $regions {
+    set name [lindex $entry 0]
+    result [expr {$members($name) > 0 && ![llength $outside($name)]}] "regions" \
+      "$name: $members($name) instances, [llength $outside($name)] outside [lrange $outside($name) 0 2]"
+  }
+}
+
 # ROWS
 # A row that crosses a macro carries supply rails across the macro's own.
 set crossing {}
@@ -381,6 +431,24 @@ foreach {scan_in scan_out} [dict get $target chains] {
         lappend next $element
       }
     }
+    # A lane's chain is entered through the gate that opens it only in test mode.
+    set level $loads
+    for {set depth 0} {$depth < 3 && ![llength $next] && ![llength $ports]} {incr depth} {
+      set next_level {}
+      foreach iterm $level {
+        foreach output [signal_outputs [$iterm getInst]] {
+          lassign [reached_loads [$output getNet]] more_loads more_ports
+          foreach load $more_loads {
+            set element [chain_element $load]
+            if {[llength $element] && [[[$load getInst] getMaster] isBlock]} {
+              lappend next $element
+            }
+          }
+          lappend next_level {*}$more_loads
+        }
+      }
+      set level $next_level
+    }
     if {[llength $next] > 1} {
       set ending "forks after $length elements"
       break
@@ -432,12 +500,13 @@ foreach inst $scan_flops {
 }
 result [expr {![llength $missed]}] "chains" "[llength $missed] scan flops on no chain [lrange $missed 0 2]"
 
-# Every scan enable pin is driven from the scan_en port.
+# Every scan enable pin is driven from the scan_en port. Repair strings the enable's buffers in chains of
+# over 50 across the die.
 set stray {}
 foreach inst $scan_flops {
   set net [[$inst findITerm SCE] getNet]
   set source ""
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       set source [[lindex [$net getBTerms] 0] getName]
       break

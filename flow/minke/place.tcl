@@ -1,3 +1,5 @@
+source $::env(BLOCK_HOME)/regions.tcl
+
 source $::env(BLOCK_HOME)/scan.tcl
 
 # TIE CELLS
