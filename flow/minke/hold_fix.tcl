@@ -16,6 +16,7 @@ if {[info exists ::env(HOLD_FIX_SDC)]} {
   load_design 5_1_grt.odb 5_1_grt.sdc
   set sdc_files $::env(FLOW_SDC)
 }
+source $::env(BLOCK_HOME)/long_nets.tcl
 set prefix [expr {[info exists ::env(HOLD_FIX_SDC)] ? "shift_hold_delay" : "hold_delay"}]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -33,9 +34,11 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose
 
 # DELAY CELLS
-# sd3 adds about 0.27 ns here and sd1 about 0.12 ns.
+# sd3 adds about 0.27 ns at the fast corner and 0.55 ns at the slow one, sd1 about 0.12 ns. A scan input
+# whose chain starts at a register of the sample clock sees up to 4.4 ns of that clock's insertion in
+# shift, so the rounds go on until the misses end.
 set count 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -global_routing
   set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
   if {[llength $ends] == 0} {

@@ -4,6 +4,7 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source $::env(BLOCK_HOME)/long_nets.tcl
 
 # LANE TO LANE NETS
 # A lane output that reaches other lanes runs across the array from the lane's own output cell, and with
