@@ -47,3 +47,15 @@ if {[info exists ::env(VIEW_DIR)]} {
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+
+# CLOCK INSERTION
+# Mean, least and greatest clock arrival at the block's registers at this corner, which a top's tree
+# can aim at, since the timing model hides them.
+set arrivals [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+if {[llength $arrivals] == 0} {
+  error "no register clock pins in $::env(DESIGN_NAME)"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set channel [open $view_dir/$::env(DESIGN_NAME)_$view_corner.latency w]
+puts $channel [format "%.4f %.4f %.4f" $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $channel

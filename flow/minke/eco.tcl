@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 source $::env(FASTROUTE_TCL)
+source $::env(BLOCK_HOME)/long_nets.tcl
 
 set block [ord::get_db_block]
 report_worst_slack -min
@@ -38,14 +39,144 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# DRIVERS NEAR THEIR LOAD LIMIT
+# repair_design judges loads by its own estimate of the wires, which ran short of sign-off's extraction
+# on long routed nets (run 012: two buf_1 and one scan flop 1 to 44 fF over their 300 fF). Each driver
+# that sign-off's parasitics put above 90% of its Liberty limit, which in this kit is 300 fF for each
+# unit of drive strength, first takes the next stronger cell of its kind.
+set resized 0
+foreach pin [get_pins -of_objects [get_nets *] -filter "direction == output"] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} [get_property $cell ref_name] -> family strength]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set load 0.0
+  foreach scene [sta::scenes] {
+    set load [expr {max($load, [$net capacitance $scene max])}]
+  }
+  if {$load <= 0.9 * 0.3e-12 * $strength} {
+    continue
+  }
+  set stronger ""
+  foreach size {2 4 8 16} {
+    set candidate [get_lib_cells -quiet */$family$size]
+    if {$size > $strength && $candidate ne "" && ![get_property [lindex $candidate 0] dont_use]} {
+      set stronger [lindex $candidate 0]
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    utl::warn FLW 951 "No stronger cell for [get_full_name $cell] at [format %.1f [expr {$load * 1e15}]] fF."
+    continue
+  }
+  utl::info FLW 952 "[get_full_name $cell]: [format %.1f [expr {$load * 1e15}]] fF, [get_property $cell ref_name] to [get_name $stronger]."
+  replace_cell $cell $stronger
+  incr resized
+}
+utl::info FLW 953 "Resized $resized drivers near their load limit."
+
+# LANE CLOCK BRANCHES
+# The tree step aligns each lane's registers with the core's on placement estimates, which put the
+# lanes' clock pins up to 0.4 ns too late against the core's registers once routed (run 013: the lanes'
+# registers 0.15 to 0.6 ns ahead of the registers that face them, against 0.3 ns allowed). Here
+# sign-off's parasitics give the arrivals: each lane's clock pin gets buffers in front of it, one a round,
+# until its registers' mean arrival (the pin's plus the lane's own insertion from its views) comes within
+# 40 ps of the mean arrival of the top's registers that launch into the lane or capture from it, or of
+# 0.2 ns before the latest of them if that is later. Judged at the slow corner.
+set channel [open $::env(LANE_VIEWS)/twlane_slow.latency]
+set lane_insertion [lindex [read $channel] 0]
+close $channel
+set facing {}
+set lane_pins {}
+set lane_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "twlane"} {
+    continue
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend lane_pins [get_pins [$inst getName]/clk]
+  lappend lane_places [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial] ||
+        [regexp {^(clk|rst_n|scan_.*|test_mode|mode_select.*)$} $name]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$name]
+    if {[$iterm isInputSignal]} {
+      set ends [lmap end [find_timing_paths -to $pin -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {get_property $end startpoint}]
+    } else {
+      set ends [lmap end [find_timing_paths -from $pin -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {get_property $end endpoint}]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set register [get_cells -quiet -of_objects $end]
+      if {$register ne "" && [regexp {^sg13g2_s?df} [get_property $register ref_name]]} {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {$clock_pin ne ""} {
+          dict set facing [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+}
+set arrivals [lmap pin [dict values $facing] {get_property $pin arrival_max_rise}]
+set target [expr {max([tcl::mathop::+ {*}$arrivals] / [llength $arrivals], [tcl::mathfunc::max {*}$arrivals] - 0.2)}]
+utl::info FLW 955 [format "%d registers face the lanes, clocked at %.3f to %.3f ns; the lanes aim at %.3f ns" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+set lane_clock_buffers 0
+for {set round 0} {$round < 24} {incr round} {
+  set added 0
+  foreach pin $lane_pins place $lane_places {
+    if {$target - [get_property $pin arrival_max_rise] - $lane_insertion < 0.04} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $place \
+      -buffer_name eco_lane_clock_$lane_clock_buffers -net_name eco_lane_clock_net_$lane_clock_buffers
+    incr lane_clock_buffers
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+foreach pin $lane_pins {
+  utl::info FLW 956 [format "%s registers at %.3f ns" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $lane_insertion}]]
+}
+utl::info FLW 957 "Added $lane_clock_buffers buffers in front of the lanes' clock pins."
+
+# The registers that face the lanes spread over 0.5 ns themselves (run 013), and those more than 0.15 ns
+# ahead of the lanes get buffers in front of their clock pins in the same way, up to 0.1 ns ahead.
+set register_clock_buffers 0
+dict for {name pin} $facing {
+  set place [lmap value [lrange [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0 1] {ord::dbu_to_microns $value}]
+  if {$target - [get_property $pin arrival_max_rise] <= 0.15} {
+    continue
+  }
+  for {set count 0} {$count < 6 && $target - [get_property $pin arrival_max_rise] > 0.1} {incr count} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $place \
+      -buffer_name eco_face_clock_$register_clock_buffers -net_name eco_face_clock_net_$register_clock_buffers
+    incr register_clock_buffers
+  }
+}
+set arrivals [lmap pin [dict values $facing] {get_property $pin arrival_max_rise}]
+utl::info FLW 958 [format "Added %d buffers in front of early registers that face the lanes, now %.3f to %.3f ns" \
+  $register_clock_buffers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # SLEW AND LOAD
 repair_design -slew_margin 10 -cap_margin 10
 
 # HOLD
-# sd3 adds about 0.27 ns at the fast corner and sd1 about 0.12 ns.
+# sd3 adds about 0.27 ns at the fast corner and sd1 about 0.12 ns. The clock buffers above take up to
+# 0.6 ns of hold from paths into the lanes and the registers that face them.
 set margin 0.05
 set count 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     break

@@ -82,6 +82,60 @@ foreach sdc_file $::env(FLOW_SDC) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LANE CLOCK BRANCHES
+# The tree builder puts the lanes on the macro tree, which arrives ahead of the registers' tree, and the
+# lane's own tree then comes on top of its pin (run 010: lane registers up to 0.8 ns ahead of the top's
+# registers that face them). Each lane's clock pin gets buffers in front of it, one a round, until its
+# registers' mean arrival (the pin's arrival plus the lane's own insertion from its views) comes within
+# half a buffer of the mean arrival of the top's core registers. Judged at the slow corner.
+set channel [open $::env(LANE_VIEWS)/twlane_slow.latency]
+set lane_insertion [lindex [read $channel] 0]
+close $channel
+set core_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match u_core/* [get_full_name $pin]]} {
+    continue
+  }
+  lappend core_pins $pin
+}
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set target [mean_arrival $core_pins]
+set lane_pins {}
+set lane_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "twlane"} {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend lane_pins [get_pins [$inst getName]/clk]
+    lappend lane_places [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+set lane_clock_buffers 0
+for {set round 0} {$round < 24} {incr round} {
+  set added 0
+  foreach pin $lane_pins place $lane_places {
+    set early [expr {$target - [get_property $pin arrival_max_rise] - $lane_insertion}]
+    if {$early < 0.07} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place \
+      -buffer_name clkbuf_lane_delay_$lane_clock_buffers -net_name clknet_lane_delay_$lane_clock_buffers
+    incr lane_clock_buffers
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach pin $lane_pins {
+  utl::info FLW 949 [format "%s registers at %.3f ns against the core's %.3f ns" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] + $lane_insertion}] $target]
+}
+utl::info FLW 950 "Added $lane_clock_buffers buffers in front of the lanes' clock pins."
+
 repair_timing_helper -setup
 
 detailed_placement
