@@ -104,6 +104,8 @@ cts_command = $(call stage_command,$(1),$(cts_steps))
 route_command = $(or $(call block_command,$(1),route),$(call stage_command,$(1),$(route_steps)))
 final_command = $(or $(call block_command,$(1),final),$(call stage_command,$(1),$(final_steps)))
 
+minke_global_place_scripts := flow/minke/regions.txt
+
 # The top's global route repairs setup at the slow corner alone, and hold_fix.tcl then repairs hold with
 # the fast corner alone: with both loaded, the readout clock takes the slow corner's latency up to its
 # divider at the fast corner too, and hold repair pads paths that need nothing. Two more rounds repair
@@ -131,7 +133,7 @@ abstract_command = for corner in slow typ fast; do \
 $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
 
 # The top reads the lane as a hardened block.
-minke-floorplan: twlane-abstract
+minke-synth: twlane-abstract
 
 # CI takes the lane only through global placement, so the top's synthesis reads views of that database,
 # kept apart from the final views.
@@ -195,6 +197,7 @@ check-floorplan:
 	  CHECK_ODB=$(CURDIR)/$(call results,$(BLOCK))/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan
 
 include flow/checks.mk
+include flow/views.mk
 
 # TESTS
 # The testbench under sign-off with its coverage, which CI holds from RTL freeze on, and the mutants
@@ -213,7 +216,7 @@ ci:
 
 # SIGN-OFF
 # Both levels from an empty build: the lane to its views, then the top, each held to its floorplan
-# targets and signed off. The top's last misses are mended by the ECO from sign-off's parasitics of its
+# targets and signed off. The lane's sign-off runs beside the top's flow. The top's last misses are mended by the ECO from sign-off's parasitics of its
 # final database, and the ECO's result is signed off; the project's own checks then read it. A failed
 # check does not stop the rest.
 lane_results := build/twlane/results/$(PLATFORM)/twlane/base
@@ -225,8 +228,10 @@ signoff:
 	@status=0; \
 	$(MAKE) twlane-abstract || exit 1; \
 	$(MAKE) check-floorplan BLOCK=twlane CHECK_STAGE=3_place || status=1; \
-	signoff run signoff/twlane.toml || status=1; \
+	signoff run signoff/twlane.toml > build/signoff-twlane.log 2>&1 & lane=$$!; \
 	$(MAKE) minke-final || exit 1; \
+	wait $$lane || status=1; \
+	cat build/signoff-twlane.log; \
 	$(MAKE) check-floorplan BLOCK=minke CHECK_STAGE=3_place || status=1; \
 	signoff run signoff/minke.toml --only parasitics || exit 1; \
 	$(MAKE) minke-eco || exit 1; \
