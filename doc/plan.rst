@@ -428,6 +428,13 @@ nets are bound to a rectangle of rows before global placement. Each region is an
 other cell is placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names
 that each one takes, and the CI floorplan check holds every such instance inside its rectangle.
 
+The fences are not applied in the release run (``PLACEMENT_REGIONS`` = 0 in the top's flow settings).
+With the fences of run 013, the repair after the tree left 159 endpoints failing setup, and the tree
+step's legalization failed (DPL-0036) on repair buffers that repair had placed inside the ``iq_path``
+fence, which no non-member cell may occupy. Until repair and the tree put their new cells into the group of
+the unit they serve, and the fenced units' paths to the rest of the logic are budgeted, the routed chip
+does not keep the regions, and the lengths below are not kept either.
+
 The buffers and delay cells that repair, hold fixing and the clock tree add later join no region, so they
 are placed outside every fence. A buffer on a net inside a fenced unit therefore lands at the fence edge,
 and its wire runs out to it and back in, which costs a few tens of microns and one more via stack on that
@@ -844,14 +851,16 @@ it, stations included.
 
 The global router has one layer range for signal nets and one for clock nets, and none for a single net.
 At every global route call (the flow's, each hold-fix round's and the ECO's) ``flow/minke/long_nets.tcl``
-types every signal net whose pins span more than 50 um (half-perimeter of their box) as a clock net for
+types every signal net whose pins span more than 150 um (half-perimeter of their box) as a clock net for
 that call, and the clock range is Metal3 to Metal5 (``set_routing_layers -clock Metal3-Metal5``). These
 nets get guides on Metal3 to Metal5 plus pin access, and detailed routing follows the guides. Since the
 nets are typed again at each call, a net that repair splits at a repeater is judged by its own span. Other
 signals keep Metal2 to Metal5, so Metal2 stays for pin access and the rows' local wiring. The row inside
 ``iq_path`` is planned on Metal2 to Metal5, because its fence lets some of its nets stay under 50 um. Run
 013, routed without regions and with the span set to 150 um, had 0 to 17% of each bus's wire off Metal3 to
-Metal5. The release run is the first to route with 50 um.
+Metal5. A span of 50 um would keep the short hops between neighbouring stations off Metal2 too, but global
+routing overflowed with it (16,653 against 6,291 without the typing, on the fenced placement of run 013),
+so the release run keeps 150 um.
 
 Lengths
 ~~~~~~~

@@ -90,6 +90,10 @@ export DONT_BUFFER_PORTS = 1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.55
+# The fences of regions.txt stay off: with them, the tree step's legalization failed on repair buffers
+# that repair had put inside the iq_path fence (DPL-0036), and setup after the tree fell to 159 failing
+# endpoints (run 013).
+export PLACEMENT_REGIONS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
 # The lane array and the macro rows leave wide areas without rows, so a repair buffer that lands inside
 # one may be 400 um from the nearest site. The limits are in microns.

@@ -1,13 +1,12 @@
 # LONG NETS ON METAL3 TO METAL5
 # The bus plan keeps long runs on Metal3 to Metal5 and leaves Metal2 to the rows. The global router has a
 # layer range for signals and one for clock nets, and none for a single net, so every global route types
-# each signal net whose pins lie more than 50 um apart as a clock net for the call, and back as a signal
-# after it. Hops between neighbouring stations and units are 50 to 150 um, and Metal2 beyond 10 um of a
-# pin counts against a bus. The clock tree's own nets take the same range.
+# each signal net whose pins lie more than 150 um apart as a clock net for the call, and back as a signal
+# after it. The clock tree's own nets take the same range. At 50 um, global routing overflowed (run 013).
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 proc long_signal_nets {} {
-  set reach [ord::microns_to_dbu 50]
+  set reach [ord::microns_to_dbu 150]
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {

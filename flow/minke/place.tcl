@@ -1,4 +1,7 @@
-source $::env(BLOCK_HOME)/regions.tcl
+# Placement regions (regions.tcl) are applied only with PLACEMENT_REGIONS set.
+if {[env_var_equals PLACEMENT_REGIONS 1]} {
+  source $::env(BLOCK_HOME)/regions.tcl
+}
 
 source $::env(BLOCK_HOME)/scan.tcl
 
