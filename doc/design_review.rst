@@ -35,14 +35,16 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - high
      - Good sets counted since a break; trip 6, arrivals and the record trigger masked until the filters
        are full, trips 0 to 5 until the history is valid; masks at fixed stages.
-     - ``reset_traffic``
+     - ``reset_traffic`` (core reset under full sample traffic); ``reset_ports`` (core reset in
+       mid-readout, a set and a ring access in the first cycles after release, a set cut by the release)
    * - R4
      - A ring reset clears the ring end of the request pair while the core runs on, so a cleared toggle
        reads as a new request and makes a stray write; a core reset mid-access repeats a request.
      - high
      - Each reset synchronized into the other domain to clear that end; a request only with both ends
        idle; a started register-bus access completes whole.
-     - ``ring_resets``
+     - ``ring_resets`` (ring and core resets at six bits of a write, a frame in the first ring cycle after
+       each release); ``reset_ports`` (ring reset in mid-readout)
    * - R5
      - The polarity check needs the partner lane of the other group, and both lanes register their ports,
        so the check takes three cycles, not one, and the groups sat 1.7 mm apart.
@@ -142,7 +144,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - The derate in the segment inequality, the 2048x64 read with its hop's wire added, and the hop listed as
        the tightest segment, 0.03 ns at the region's far corner and 0.50 ns at 0.15 mm. The regions stay three
        rows under each macro, and sign-off decides the hop.
-     - plan Segment timing, release run (sign-off setup on ``read_word_q``)
+     - plan Segment timing, run 014 (sign-off setup on ``read_word_q``)
    * - B3
      - Buses between the units of ``iq_path`` (``iq_loops`` to ``iq_history``, ``iq_history`` to
        ``iq_distance``) and from ``iq_distance`` to ``dir_torque`` have no row. The plan leaves nets inside
@@ -181,7 +183,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - ``flow/minke/long_nets.tcl`` types every signal net spanning over 50 um as a clock net at every global
        route call (flow, hold-fix rounds, ECO), with the clock range Metal3 to Metal5, so split nets are typed
        again. Described under Long buses.
-     - plan Long buses, release run (layer share of every row)
+     - plan Long buses, run 014 (layer share of every row)
    * - B7
      - The specification asks that each bus keep its planned layers in the routed chip, but the check passes
        a bus with 2% of its wire off Metal3 to Metal5 beyond pin access, pooled over the bus. Set to lanes has
@@ -202,7 +204,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - The fences stay exclusive. The plan states that later buffers sit outside them, at the fence edge for a
        net inside a unit. Every fence is at about 55% and none closes a column of rows. The strip units end
        one row under the read registers, which keeps y 522 to 525 free from x 1,728 to 2,704.
-     - regions check in check_floorplan, release run (placement of repair and clock buffers)
+     - regions check in check_floorplan, run 014 (placement of repair and clock buffers)
    * - B9
      - The specification asks for every bus over 1 mm, while the plan leaves port nets out. The readout port
        (``rd_data``, ``rd_valid``) runs from ``rec_readout`` (x 2,805 to 3,385) to pads from about x 2,340 to
@@ -236,7 +238,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - low
      - As proposed, with ten gate levels for the accumulation. The segment takes 6.13 ns and keeps 4.32 ns
        with the derate.
-     - plan Segment timing, release run (sign-off setup)
+     - plan Segment timing, run 014 (sign-off setup)
    * - B13
      - The check fails only on a multicycle path that names a bus register or net. A false path, a maximum
        delay or a clock group over a bus register would pass it and leave the segment untimed, which the

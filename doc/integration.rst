@@ -125,7 +125,7 @@ from the databases that were signed off: the lane's final database and the top's
 (``VIEWS_TOP_RESULTS``, ``build/minke/results/ihp-sg13g2/minke/eco`` by default). ``make views-minke`` and
 ``make views-twlane`` write one level. Every input is checked first, and a missing one fails the target
 before anything is written. The release run column is to be filled with the run that builds the
-release's copy of each view, and run 013 stands there until then. So far the target has run only on
+release's copy of each view, and run 014 stands there until then. So far the target has run only on
 stand-in inputs (the lane's final database and the top's floorplan database), not on signed-off
 databases.
 
@@ -139,35 +139,35 @@ databases.
    * - layout
      - ``LEVEL.gds``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - abstract
      - ``LEVEL.lef``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - netlist
      - ``LEVEL.v``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - netlist with supply pins
      - ``LEVEL_pg.v``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``make views-LEVEL``
-     - run 013
+     - run 014
    * - bond list
      - ``build/bond_list/minke_bond_list.csv``
      - ``scripts/bond_list``
-     - run 013
+     - run 014
 
 Where each view comes from:
 

@@ -30,6 +30,15 @@ Survivors of the default draw, none of which a functional run can see:
   redundant logic and is listed as a weakness.
 * ``rec_readout``'s ``load_seen_q`` never reset: it copies another register every cycle, and all that
   reads it is held in reset meanwhile.
+* ``iq_history``'s ``read_countdown[2]`` stuck at 0: the count runs 11, 10, 9, 8, 3, 2, 1, so each set's
+  history read moves from cycle 14 to cycle 10. On sets that do not decimate it reads the same entry. On
+  a decimating set it reads entry P in place of P + 1, but every one of the 49 loaded sets before the next
+  decimating set reads P + 1 again, and a restart resets the pointer and masks the loops, so no output
+  uses the early read.
+
+The later bench with the run ``reset_ports`` (eleven runs) was traced against each of the four: none
+changes anything at a port, so they stay listed as survivors. The mutants check passes with 27 of 30
+caught (19 of 20 in control logic).
 
 Not covered: the torque integral's saturation (about 140 samples of full-scale torque), counter
 saturations that need seconds of traffic, ``reg_hub``'s unreachable branch and unused state codes, and the
