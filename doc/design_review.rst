@@ -21,28 +21,28 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
        steps in cycles 10 to 14 and the trip register at 16, so CA tripped at 17 and the spread was 1.
      - high
      - Torque steps in cycles 10 to 15, trip combine in front of the trip register at 16.
-     - ``loop_ca``, ``loop_all``: L measured on every trip
+     - ``loop_ca`` and ``loop_all``, with L measured on every trip
    * - R2
      - With ``rd_ready`` behind a two-stage synchronizer the chip sends up to three beats after ready falls.
        Under valid-and-ready rules the host drops them and every later word shifts.
      - high
-     - Every ``rd_clk`` edge with ``rd_valid`` is a transfer; ready only asks for a pause, with at most 3
+     - Every ``rd_clk`` edge with ``rd_valid`` is a transfer. Ready only asks for a pause, with at most 3
        further beats and a restart within 3 cycles.
      - ``readout``
    * - R3
      - After a reset the filters see a step that looks like a traveling wave, and the history holds stale
        words for 400 decimated samples, so trips can follow a reset or a sample-clock stop.
      - high
-     - Good sets counted since a break; trip 6, arrivals and the record trigger masked until the filters
-       are full, trips 0 to 5 until the history is valid; masks at fixed stages.
+     - Good sets counted since a break. Trip 6, arrivals and the record trigger masked until the filters
+       are full, and trips 0 to 5 until the history is valid. Masks at fixed stages.
      - ``reset_traffic`` (core reset under full sample traffic); ``reset_ports`` (core reset in
        mid-readout, a set and a ring access in the first cycles after release, a set cut by the release)
    * - R4
      - A ring reset clears the ring end of the request pair while the core runs on, so a cleared toggle
-       reads as a new request and makes a stray write; a core reset mid-access repeats a request.
+       reads as a new request and makes a stray write. A core reset mid-access repeats a request.
      - high
-     - Each reset synchronized into the other domain to clear that end; a request only with both ends
-       idle; a started register-bus access completes whole.
+     - Each reset synchronized into the other domain to clear that end, a request only with both ends
+       idle, and a started register-bus access completed whole.
      - ``ring_resets`` (ring and core resets at six bits of a write, a frame in the first ring cycle after
        each release); ``reset_ports`` (ring reset in mid-readout)
    * - R5
@@ -74,7 +74,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - bus plan held to the routed chip
    * - R10
      - The increment was corrected from every PPS interval, so a missing PPS halved it and a spurious one
-       tripled it; the sample index wrapped with no PPS.
+       tripled it. The sample index wrapped with no PPS.
      - medium
      - Nominal increment from reset, acceptance within 200 ppm, rollover with PPS-lost otherwise.
      - ``pps``
@@ -82,17 +82,17 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - With ping-pong records, a record being read out becomes the live pre-trigger buffer after a second
        arrival and is overwritten during the read.
      - medium
-     - A record is held until freed; the writer takes only a free record; an arrival with none free is
+     - A record is held until freed, and the writer takes only a free record. An arrival with none free is
        counted as lost.
      - ``records``
    * - S1
      - After a reset under load, decimated sample 1 takes di/dt against a zero current, up to 64 times the
        normal reactive drop. Sample 401 subtracts it, its write opens the loop mask, and the held decision
-       can reach the trip register on the next set; the integrals also keep torque summed against invalid
+       can reach the trip register on the next set. The integrals also keep torque summed against invalid
        history.
      - high
-     - Decimator, history count and previous currents restart at a break; integrals and decisions held at
-       zero while masked; the mask opens with sample 402.
+     - Decimator, history count and previous currents restart at a break. Integrals and decisions held at
+       zero while masked, and the mask opens with sample 402.
      - ``reset_traffic``
    * - S2
      - The first PPS after reset arrives 0.4 s out of phase, outside the window, is rejected, and the
@@ -103,7 +103,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - ``pps``
    * - S3
      - A record freed 20 sets before an arrival holds 236 pre-trigger words of the previous fault, read out
-       as valid; after reset they are uninitialized.
+       as valid. After reset they are uninitialized.
      - medium
      - Every free record runs its pre-trigger continuously and counts its valid words, reported with the
        record.
@@ -116,7 +116,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - ``loop_all``
    * - S5
      - A free during the readout of that record stops the transfer, which the host cannot tell from a
-       pause; it then takes the next record's words as the missing beats.
+       pause. It then takes the next record's words as the missing beats.
      - medium
      - The free stays pending until the last beat and shows in REC_STATUS.
      - ``records``
@@ -148,7 +148,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
    * - B3
      - Buses between the units of ``iq_path`` (``iq_loops`` to ``iq_history``, ``iq_history`` to
        ``iq_distance``) and from ``iq_distance`` to ``dir_torque`` have no row. The plan leaves nets inside
-       ``iq_path`` out, but the specification asks for every bus over 1 mm, and the plan's own box for
+       ``iq_path`` out, but the requirements ask for every bus over 1 mm, and the plan's own box for
        ``iq_path`` (1,915 by 949 um) lets such a net reach 2.86 mm. The deltas into the torque step are on
        the trip path.
      - medium
@@ -185,7 +185,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
        again. Described under Long buses.
      - plan Long buses, run 014 (layer share of every row)
    * - B7
-     - The specification asks that each bus keep its planned layers in the routed chip, but the check passes
+     - The requirements ask that each bus keep its planned layers in the routed chip, but the check passes
        a bus with 2% of its wire off Metal3 to Metal5 beyond pin access, pooled over the bus. Set to lanes has
        97 nets of at least 1.10 mm each in its first two hops, over 100 mm of wire, so 2 mm of a single net
        may run on Metal2, more than its whole last hop of 1.30 mm, and the row still passes.
@@ -206,7 +206,7 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
        one row under the read registers, which keeps y 522 to 525 free from x 1,728 to 2,704.
      - regions check in check_floorplan, run 014 (placement of repair and clock buffers)
    * - B9
-     - The specification asks for every bus over 1 mm, while the plan leaves port nets out. The readout port
+     - The requirements ask for every bus over 1 mm, while the plan leaves port nets out. The readout port
        (``rd_data``, ``rd_valid``) runs from ``rec_readout`` (x 2,805 to 3,385) to pads from about x 2,340 to
        3,860, up to about 1.1 mm, and the plan puts sample port nets at up to 1.52 mm. Neither is held to a
        length, a layer range or a station count.

@@ -3,14 +3,14 @@ Integration notes
 
 Minke-TWR sits on the relay's front-end board in place of the previous part, in the same 80-ball
 wire-bond BGA and with the same pin order on the south edge, so the sample and readout buses need no
-board change. This note covers what the board and the relay firmware must do around the chip.
+board change.
 
 Board
 -----
 
 * ``clk`` is the 90 MHz core clock. ``smp_clk`` comes with the sample bus from the converter interface and
   ``ring_clk`` from the ring master. The three are unrelated and need no phase relation.
-* ``pps`` comes from the station clock. A missing or noisy PPS does not disturb protection; it only leaves
+* ``pps`` comes from the station clock. A missing or noisy PPS does not disturb protection. It only leaves
   the time stamps free-running and marked PPS-lost.
 * ``rd_ready`` may be driven from any clock. The host must accept up to 3 beats after lowering it.
 * ``scan_en``, ``test_mode`` and ``scan_in`` are tied low on the board. The functional timing assumes
@@ -21,7 +21,7 @@ Board
 Pads and supplies
 -----------------
 
-Every output is an ``sg13g2_IOPadOut16mA``. We read its delay into the 10 pF of the specification from
+Every output is an ``sg13g2_IOPadOut16mA``. We read its delay into the 10 pF board load from
 the kit's pad Liberty at the slow corner (``sg13g2_io_slow_1p08V_3p0V_125C``). The ``cell_rise`` and
 ``cell_fall`` tables of the arc from ``c2p`` to ``pad`` are indexed by the input transition at ``c2p``
 and the load at ``pad``. We took the row at 0.17 ns, a table point, as a typical input transition and
@@ -181,8 +181,8 @@ Where each view comes from:
 * The SPEF is sign-off's extraction of each level (``build/signoff/LEVEL/parasitics``, corners
   ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The latest sign-off run of each level
   must be the one on these databases, so the views are written after ``make signoff``.
-* The SDC files are the modes' own constraints. The lane's source ``/opt/signoff/sdc.tcl`` for their port
-  budgets, so reading them needs that file.
+* The SDC files are the modes' own constraints. The lane's files source
+  ``/opt/signoff/sdc.tcl`` for their port budgets, so reading them needs that file.
 
 Bond list
 ---------

@@ -2,8 +2,7 @@ Minke-TWR interface
 ===================
 
 Minke-TWR is seen from outside through its sample bus, seven trip outputs, a PPS input, a readout port,
-the register ring and the scan pins. This document gives what is visible at those pins and in the
-registers, with enough detail to verify the chip from them.
+the register ring and the scan pins.
 
 Ports
 -----
@@ -105,15 +104,15 @@ first word only. Idle cycles may fall between the words of a set and between set
    * - case
      - outcome
    * - a word without ``smp_frame`` where a first word is expected
-     - frame error, a break: the word is dropped, and so is every word until a framed one
+     - frame error and a break. The word is dropped, and so is every word until a framed one.
    * - a framed word before six words are complete (short set)
-     - length error, a break: the partial set is dropped and the framed word starts a new set
+     - length error and a break. The partial set is dropped and the framed word starts a new set.
    * - a seventh word without ``smp_frame`` (long set)
      - frame error on the seventh word
    * - a set whose cycle 0 comes fewer than 80 core cycles after the previous set's
-     - overrun, a break: the set is dropped
+     - overrun and a break, and the set is dropped
    * - no set within 135 core cycles of the previous one
-     - sample loss: a break, and the sample-loss bit of the next record word is set
+     - sample loss and a break, and the sample-loss bit of the next record word is set
 
 The set toggle changes on the second ``smp_clk`` rising edge after the edge that samples the last word of
 a set. Cycle 0 of the set is the second ``clk`` rising edge after that change, when the synchronizer
@@ -146,8 +145,8 @@ the increment is floor(2^24 · 10^9 / 90,000,000) = 186,413,511 and PPS-lost is 
 
 ``pps`` passes a two-stage synchronizer and an edge register. The interval between two seen edges is
 counted in core cycles (from reset for the first edge). An edge whose interval lies within PPS_TOL of
-PPS_CYCLES is accepted: the count is set to 0 in that cycle, PPS-lost is cleared, the sample index
-restarts, and the increment becomes floor(2^24 · 10^9 / interval) exactly 64 cycles later. Other edges
+PPS_CYCLES is accepted. In that cycle the count is set to 0, PPS-lost is cleared and the sample
+index restarts, and the increment becomes floor(2^24 · 10^9 / interval) exactly 64 cycles later. Other edges
 are rejected and only set TIME_STATUS[1]. Because the interval is measured between seen edges and not
 from the count, a PPS that is out of phase with reset, or that returns with a new phase, locks at its
 second edge. A single spurious edge makes that edge and the next one fail the test, and the edge after
@@ -202,10 +201,10 @@ A frame is 50 bits in this order:
      - read data, most significant bit first
      - the addressed chip (reads)
    * - 48
-     - ack: 1 when the access was performed whole
+     - ack, 1 when the access was performed whole
      - the addressed chip
    * - 49
-     - ready: 1 when the chip's core is out of reset
+     - ready, 1 when the chip's core is out of reset
      - the addressed chip
 
 A chip is addressed when the hop count it receives is 0. Frames may follow each other with any number of
@@ -308,7 +307,7 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - REC0_VALID, REC1_VALID
      - RO
      - 0
-     - valid pre-trigger words of the latest capture, trigger word included (0 to 256); kept when the
+     - valid pre-trigger words of the latest capture, trigger word included (0 to 256), kept when the
        record is freed
    * - 0x0E
      - LOST
@@ -319,7 +318,7 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - TIME_LO
      - RO
      -
-     - count bits 15 to 0; a read latches bits 29 to 16 for TIME_HI
+     - count bits 15 to 0. A read latches bits 29 to 16 for TIME_HI.
    * - 0x11
      - TIME_HI
      - RO
@@ -349,17 +348,17 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - LOOP_R
      - RW
      - 0
-     - resistance coefficient; a write that changes it is a loop break
+     - resistance coefficient. A write that changes it is a loop break.
    * - 0x21
      - LOOP_L
      - RW
      - 0
-     - inductance coefficient (per sample interval); a write that changes it is a loop break
+     - inductance coefficient (per sample interval). A write that changes it is a loop break.
    * - 0x22
      - LOOP_K0
      - RW
      - 0
-     - residual compensation, 15 fraction bits; a write that changes it is a loop break
+     - residual compensation, 15 fraction bits. A write that changes it is a loop break.
    * - 0x23
      - DIST_KD
      - RW
@@ -416,14 +415,14 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - LANEk_STAMP_HI
      - RO
      - 0
-     - stamp bits 31 to 16 (signed nanoseconds); a read clears stamp valid
+     - stamp bits 31 to 16 (signed nanoseconds). A read clears stamp valid.
 
 Reset values of the thresholds keep every element from operating until the host sets it up.
 
 A lane's stamp is a plain 32-bit sum of the set time and the interpolation offset, so it can be negative
 or exceed 10^9 near a PPS edge, and the host reduces it. A stamp is stored in set p + 1, after the peak
 set p, and a new arrival before then is counted but starts no new search. STAMP_LO and STAMP_HI are
-separate reads, so a stamp stored between them mixes two stamps; the host reads STATUS before and after
+separate reads, so a stamp stored between them mixes two stamps. The host reads STATUS before and after
 (an arrival count that moved means a new stamp). A threshold write applies to a set if it takes effect
 by that set's cycle 8. If a lowered threshold makes the interpolation denominator negative, the offset
 is 0.

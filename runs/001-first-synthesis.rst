@@ -2,7 +2,7 @@
 =========================================
 
 The whole RTL was synthesized with the flow's Yosys script (``ABC_AREA``, ABC buffers removed,
-hierarchy kept above 200 gates) to count cells before any placement, as the plan asks.
+hierarchy kept above 200 gates) to count cells before any placement.
 
 ::
 

@@ -14,7 +14,7 @@ with 10 taps once the first synthesis had set it. Both routed with no violations
     REPORT 6_final slow setup_ns 1.246 tns_ns 0.000 hold_ns 0.181
     REPORT 6_final fast setup_ns 2.778 tns_ns 0.000 hold_ns 0.043
 
-The first sign-off run of the 10-tap lane ended SIGNOFF OPEN with 27 checks passed; its one open row
+The first sign-off run of the 10-tap lane ended SIGNOFF OPEN with 27 checks passed. Its one open row
 was ``twlane:record``, since runs/signoff.csv had no row for the lane yet. It was run again with
 ``--record``, and then once more with the row removed (commit 37c3cd2)::
 
@@ -34,7 +34,7 @@ The lane's bench is the top's, run where the lane stands (``minke_tb.dut.u_core.
 Two settings came from reading the first run. The tree builder took ``sg13g2_buf_16`` for every clock
 buffer, about 4,000 um2 of it, so the lane now offers it ``sg13g2_buf_8`` alone, which drives a leaf of
 eight sinks within the slew limit and gained setup slack. The delay line's clock gate had been placed
-163 um from its 278 registers, so a script now places it at their centre before the tree is built; slack
+163 um from its 278 registers, so a script now places it at their centre before the tree is built. Slack
 after the tree rose from +0.44 to +0.58 ns.
 
 The worst path of the 10-tap lane is in the stamp unit (the interpolation's working register through

@@ -22,12 +22,17 @@ Run 005 placed at 51.9% on the 4,340 x 2,772 um outline, with +0.52 ns on clk be
     REPORT cells 31411 (buffers 3518), cell area 506541 um2, macro area 3464158 um2, core 7649641 um2, utilization 51.9%
     Metal2  13.23%   Metal3  17.77%   Metal4  6.69%   Metal5  6.35%   Total overflow 0
 
-After the clock tree, timed one corner per session as sign-off does: slow setup +0.21 ns, hold +0.26 ns,
-readout outputs +1.33 ns; fast setup +1.91 ns, hold +0.03 ns.
+After the clock tree, timed one corner per session as sign-off does, the slow corner had setup
++0.21 ns, hold +0.26 ns and readout outputs +1.33 ns, and the fast corner setup +1.91 ns and hold
++0.03 ns.
 
-Open after these runs: the tree builder put the SRAMs and lanes on a short macro branch, clocked about
-2.4 ns before the registers (1.77 against 4.23 ns of latency); 2,229 hold buffers went in, some of them
-for misses that only the flow's multi-corner session sees; hold in shift mode is not repaired by the flow;
-IR drop was not measured, because the SRAM views give about 300 W of macro power and the lane view none.
+Open after these runs:
+
+* The tree builder put the SRAMs and lanes on a short macro branch, clocked about 2.4 ns before the
+  registers (1.77 against 4.23 ns of latency).
+* 2,229 hold buffers went in, some of them for misses that only the flow's multi-corner session sees.
+* Hold in shift mode is not repaired by the flow.
+* IR drop was not measured, because the SRAM views give about 300 W of macro power and the lane view
+  none.
 
 .. image:: pictures/minke_placed.png

@@ -11,7 +11,7 @@ not yet the Makefile's ``minke-route``:
 3. detailed route, fill cells, finish and GDS (``do-5_2_route do-5_3_fillcell do-5_route do-finish
    do-gds``).
 
-The first global route was stopped after 1,100 s: its antenna check stalled on ``scan_en``, one unbuffered
+The first global route was stopped after 1,100 s, because its antenna check stalled on ``scan_en``, one unbuffered
 net to 4,067 flops, because the functional constraints hold it at 0 and no repair had buffered it.
 ``route.tcl`` now repairs that net with the constant lifted (726 buffers), sets the layer adjustments
 (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) and puts a diode beside each lane pin. After the tree
@@ -49,7 +49,7 @@ Causes and next fixes, each listed in signoff/pending:
 * Shift mode is not repaired, and the test_mode net is unbuffered, because the flow's constraints hold
   ``scan_en`` and ``test_mode`` at 0. The flow should leave both free.
 * 79 pins exceed capacitance only from the 10 pF board loads on the pads, which need
-  ``[[timing.macro_pin]]`` entries; the SRAMs' BIST pins exceed their 0.38 ns slew limit.
+  ``[[timing.macro_pin]]`` entries. The SRAMs' BIST pins exceed their 0.38 ns slew limit.
 * The netlist predates commit 37c3cd2, which widened the dropped-set count, so gatesim's framing run and
   the rtl check fail on it; a rebuild takes the fix.
 * The seal ring and the kit's metal fill are added by ``flow/minke/seal_fill.sh`` (1,286 s) to a separate

@@ -36,7 +36,7 @@ Survivors of the default draw, none of which a functional run can see:
   decimating set reads P + 1 again, and a restart resets the pointer and masks the loops, so no output
   uses the early read.
 
-The later bench with the run ``reset_ports`` (eleven runs) was traced against each of the four: none
+The later bench with the run ``reset_ports`` (eleven runs) was traced against each of the four, and none
 changes anything at a port, so they stay listed as survivors. The mutants check passes with 27 of 30
 caught (19 of 20 in control logic).
 
@@ -45,4 +45,4 @@ saturations that need seconds of traffic, ``reg_hub``'s unreachable branch and u
 reset synchronizers' test bypass, since the functional bench holds ``test_mode`` at 0.
 
 The ten runs took 27 s one after another on a lightly loaded machine and 45 to 48 s at a load of 16 to
-18, over the 40 s that the bench check asks for; sign-off notes it and passes.
+18, over the 40 s that the bench check asks for. Sign-off notes it and passes.

@@ -9,13 +9,14 @@ fill about 1,300 s).
 
 What changed against run 006, and what it gave:
 
-* ``tapcell.tcl`` split ROW_266, which crossed the lower lane row: no short (routing passes).
-* ``flow.sdc`` left test_mode and scan_en free: their nets are buffered; shift setup passes with the
+* ``tapcell.tcl`` split ROW_266, which crossed the lower lane row, and no short remains (routing passes).
+* ``flow.sdc`` left test_mode and scan_en free, and their nets are buffered. Shift setup passes with the
   forwarded clock strobed against clk's falling edge.
-* ``place.tcl`` moved 1,731 tie cells onto their loads: the SRAMs' BIST pins left the slew report.
-* ``post_cts.tcl`` put 32 buffers beside far clock sinks: clock slew over 150 ps at one pin (215 ps),
-  against 13 pins and 470 ps.
-* Output pads' board load under ``[[timing.macro_pin]]``: 30 pad pins are held to their delay tables.
+* ``place.tcl`` moved 1,731 tie cells onto their loads, and the SRAMs' BIST pins left the slew report.
+* ``post_cts.tcl`` put 32 buffers beside far clock sinks, which leaves clock slew over 150 ps at one pin
+  (215 ps), against 13 pins and 470 ps.
+* The output pads' board load is given under ``[[timing.macro_pin]]``, and 30 pad pins are held to their
+  delay tables.
 
 Sign-off of run 008 (every check but drc, bench, coverage and mutants, which ``make test`` ran on the same
 RTL), ``signoff run signoff/minke.toml -D results=build/run008``::
@@ -33,11 +34,36 @@ RTL), ``signoff run signoff/minke.toml -D results=build/run008``::
     OPEN  equiv, rtl   the lanes' scan_in pins differ from the synthesised netlist
     OPEN  levels       the lane's own report predates rtl/bus_station.sv and rtl/minke_core.sv
 
-Setup: func +0.205 slow, +2.267 typical, +2.404 fast; shift +2.085 slow. Hold: func +0.179 slow, +0.073
-typical, -0.015 fast; shift -1.879 slow, -1.238 typical, -0.874 fast. Cell area 621,537 um2.
+Slack at each corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - typical
+     - fast
+   * - setup, func
+     - +0.205
+     - +2.267
+     - +2.404
+   * - setup, shift
+     - +2.085
+     -
+     -
+   * - hold, func
+     - +0.179
+     - +0.073
+     - -0.015
+   * - hold, shift
+     - -1.879
+     - -1.238
+     - -0.874
+
+Cell area is 621,537 um2.
 
 The shift misses are the scan inputs into chains whose first flops are in the ring, sample and readout
-domains: in shift their clocks come through the clk tree and then their own, which the flow's
+domains. In shift mode their clocks come through the clk tree and then their own, which the flow's
 constraints cannot show. The flow's own checks on the routed top (``CHECKS_DIR=build/checks-008``)::
 
     PORT_SKEW func slow lane boundary: 1514 registers, insertion 2.667 ns, spread 1.417 ns,

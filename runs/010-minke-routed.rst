@@ -1,5 +1,5 @@
 010: the top on the frozen RTL, with shift hold rounds and lane-to-lane buffers
-==============================================================================
+===============================================================================
 
 The top was rebuilt from synthesis on commit 905350f (RTL 2a98de0, the freeze) with ``make minke-final``:
 synthesis 77 s, floorplan 53 s, global placement 417 s, placement 194 s, clock tree 177 s, route 2,120 s,
@@ -9,12 +9,12 @@ of it). Run 009 was stopped in detailed routing once run 008's sign-off had show
 What changed against run 008, and what it gave:
 
 * The tree step repairs setup alone (``post_cts.tcl``), and hold is repaired at global route one corner at
-  a time; ``hold_fix.tcl`` then runs three rounds: functional at fast (5 delay cells), shift at slow (10
+  a time. ``hold_fix.tcl`` then runs three rounds, functional at fast (5 delay cells), shift at slow (10
   buffers, 7 delay cells) and shift at fast (77 buffers).
-* 140 lane outputs that reach other lanes are buffered beside their pins (``route.tcl``): the slew misses
-  on lane-to-lane nets are gone.
-* The lanes' scan inputs pass through test_mode (RTL 2a98de0): equiv and rtl pass.
-* Any buffer of the tree counts as a leaf driver (``post_cts.tcl``, 34 buffers): clocks pass.
+* 140 lane outputs that reach other lanes are buffered beside their pins (``route.tcl``), and the slew
+  misses on lane-to-lane nets are gone.
+* The lanes' scan inputs pass through test_mode (RTL 2a98de0), and equiv and rtl pass.
+* Any buffer of the tree counts as a leaf driver (``post_cts.tcl``, 34 buffers), and clocks pass.
 
 Sign-off of run 010 (``-D results=build/run010``), stopped in DRC after 2,839 s to free the cores for the
 ECO of run 011::
@@ -28,7 +28,7 @@ ECO of run 011::
                        9 of 9,752 endpoints, -0.206 ns in all
     (not reached: drc, levels, goals, faults, record)
 
-Every functional setup and hold check passes at every corner, and so does shift setup. The own checks on
+Every functional setup and hold check passes at every corner, and so does shift setup. The checks in ``scripts/`` on
 run 010's database (``CHECKS_DIR=build/checks-010``)::
 
     UTILIZATION PASS: minke 51.63% at 6_final.odb (at most 52.0%), twlane 62.28% at 6_final.odb

@@ -7,8 +7,8 @@ sign-off's extracted parasitics, in shift's constraints at the slow and fast cor
 every clock is clk, so the two corners load without the readout clock's mix of latencies):
 
 * Round one (run 011, variant ``eco``, from run 010's parasitics): repair_design found 12 slew, 24 load
-  and 4 fanout misses and inserted 24 buffers and resized 4 cells; 38 delay cells went in front of hold
-  endpoints; only new and resized cells were legalized; 138 nets were routed again to 0 violations.
+  and 4 fanout misses and inserted 24 buffers and resized 4 cells. 38 delay cells went in front of hold
+  endpoints, only new and resized cells were legalized, and 138 nets were routed again to 0 violations.
   Report, GDS, seal ring and fill followed (``6_final_sealed.gds``).
 * Round two (run 012, variant ``eco2``, from run 011's parasitics, with the antenna loop that round one
   lacked): 11 load misses, 2 buffers and 1 resized cell, no delay cell, 6 nets routed again, 3 diodes for

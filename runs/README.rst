@@ -86,7 +86,7 @@ the run used.
      - final, sign-off stopped in DRC
      - met in both modes
      - 0
-     - met in func; -0.098 shift (fast), 9 endpoints
+     - met in func, -0.098 shift (fast), 9 endpoints
      - 0
      - 0 router
      - 51.63%
@@ -106,5 +106,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 and 011 the frozen RTL of commit 2a98de0; each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 and 011 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.

@@ -80,7 +80,7 @@ proc outer_middle {box side} {
   }
 }
 
-# The supply that each supply pad brings in, by its own pin
+# Supply pin of each supply pad
 set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
 
 # A bond pad's centre lies 35 um beyond its pad cell's outer edge, and one pad width (80 um) is the most

@@ -3,11 +3,11 @@ proc finish {message} {
   exit 1
 }
 
-# PLAN
-# The section "Long buses" up to the next heading of its level. Its first list-table with the bus columns
-# is the plan, one row a bus: bus, width, from and to, length, stations, layers, cycles. Its list-table with
-# the columns rule and figure gives the pin-access reach, the share of a bus's wire allowed off the planned
-# layers and the length of one net's wire allowed off them.
+# BUS TABLES
+# Both tables are read from the section "Long buses" of doc/plan.rst, up to the next heading of its level.
+# The first list-table with the bus columns (bus, width, from and to, length, stations, layers, cycles)
+# has one row a bus. The list-table with the columns rule and figure gives the pin-access reach, the share
+# of a bus's wire allowed off the planned layers and the length of one net's wire allowed off them.
 proc read_tables {lines} {
   set tables {}
   set rows {}
@@ -87,9 +87,8 @@ proc read_plan {file} {
   return [list $buses $rules]
 }
 
-# The pin-access rule: the two lowest layers, the reach from a pin in um, the largest share in percent
-# of a bus's routed wire and the most wire in um of one net that may lie off its planned layers beyond pin
-# access.
+# Pin-access layers and reach (um), and the limits on wire off the planned layers beyond pin access,
+# as a share of a bus's routed wire (percent) and as the wire of one net (um)
 proc access_rule {rules file} {
   set reach ""
   set limit ""
@@ -119,7 +118,7 @@ proc access_rule {rules file} {
   return [list $access_layers $reach $limit $net_limit]
 }
 
-# Stations as the plan words them, as a least and a most count.
+# Station text as a least and a most count
 proc planned_stations {text length} {
   switch -regexp -- $text {
     {^none$} { return {0 0} }
@@ -149,8 +148,8 @@ proc planned_layers {text} {
 }
 
 # PATHS
-# Each bus as registers found by name: where it starts, its stations in order and where it ends, and the
-# walk's depth where its logic is deeper than the default. An end or start on a macro, lane or pad is its
+# Each bus is given by name patterns for its start, its stations in order and its end, with the walk's
+# depth where its logic is deeper than the default. A start or end on a macro, lane or pad is given by
 # instance and pin names. Where a bus runs both ways, or splits, each way is judged.
 set paths {
   {sample port} {
@@ -261,7 +260,7 @@ set paths {
 
 # NETLIST WALK
 # Data moves from the sources through combinational cells to the next register, macro or lane pin.
-# Buffers, inverters and delay cells are repeaters and count no depth; other gates count one each, and
+# Buffers, inverters and delay cells are repeaters and count no depth. Other gates count one each, and
 # the walk stops three gates deep unless the path gives its own depth.
 set default_depth 3
 

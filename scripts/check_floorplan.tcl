@@ -486,7 +486,7 @@ foreach {scan_in scan_out} [dict get $target chains] {
   }
   result [expr {$ending eq ""}] "chains" "$scan_in to $scan_out: $length elements[expr {$ending eq "" ? "" : ", $ending"}]"
 
-  # A chain that ends on the first stage of a synchroniser breaks the crossing's structure.
+  # A chain that ends on the first stage of a synchronizer breaks the crossing's structure.
   if {$length} {
     result [expr {![string match {*sync*stage?0?*} $last]}] "chains" "$scan_in to $scan_out ends on $last"
   }
@@ -500,8 +500,8 @@ foreach inst $scan_flops {
 }
 result [expr {![llength $missed]}] "chains" "[llength $missed] scan flops on no chain [lrange $missed 0 2]"
 
-# Every scan enable pin is driven from the scan_en port. Repair strings the enable's buffers in chains of
-# over 50 across the die.
+# Every scan enable pin must be driven from the scan_en port. The trace follows up to 200 cells, because
+# repair strings the enable's buffers in chains of over 50 across the die.
 set stray {}
 foreach inst $scan_flops {
   set net [[$inst findITerm SCE] getNet]

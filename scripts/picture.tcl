@@ -1,5 +1,4 @@
 # LAYOUT PICTURE
-# The whole die of ODB, every layer, instance and net shown, written to PNG at 5 um a pixel.
 read_db $::env(ODB)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true

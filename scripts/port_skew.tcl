@@ -7,7 +7,7 @@ proc arrival {pin} {
   return [format %.4f [get_property $pin arrival_max_rise]]
 }
 
-# The clock pin of a register or clock gate, which in the kit is always CLK.
+# Clock pin of a register or clock gate (always CLK in the kit)
 proc clock_pin {instance} {
   set pin [get_pins -quiet [get_full_name $instance]/CLK]
   if {$pin eq ""} {
@@ -142,9 +142,10 @@ foreach lane $lanes {
   puts [format "PORT_SKEW lane_clock %s %s" [get_full_name $lane] [arrival [get_pins [get_full_name $lane]/clk]]]
 }
 
-# Chip ports: the register at the far end of each timed path from an input or to an output, by the
-# register's clock. A register inside a lane is given as the lane and its pin. Asking for an arrival
-# runs the timer again and frees the path ends, so the names are all taken first.
+# CHIP PORTS
+# The register at the far end of each timed path from an input or to an output is listed with its
+# clock, and a register inside a lane as the lane and its pin. Asking for an arrival runs the timer again
+# and frees the path ends, so the names are all taken first.
 set chip {}
 set ends [sta::find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -194,7 +195,8 @@ dict for {name clock} $chip {
   }
 }
 
-# Lane boundary: the top's registers that drive the lanes' data inputs or take their data outputs.
+# LANE BOUNDARY
+# Top registers that drive the lanes' data inputs or take their data outputs
 set boundary {}
 foreach lane $lanes {
   foreach pin [get_pins -of_objects $lane] {
