@@ -115,7 +115,7 @@ minke_route_command = $(call orfs,minke) CORNERS=slow do-5_1_grt && \
   $(hold_fix) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fix && \
   $(hold_fix) CORNERS=slow HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_slow && \
   $(hold_fix) CORNERS=fast HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_fast && \
-  $(call orfs,minke) do-5_2_route do-5_3_fillcell do-5_route
+  $(call orfs,minke) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 minke_route_scripts := flow/minke/hold_fix.tcl flow/minke/shift.sdc
 
 # The top's GDS then gets the seal ring and fill (seal_fill.sh); sign-off reads that one.
