@@ -76,6 +76,25 @@ foreach pin [get_pins -of_objects [get_nets *] -filter "direction == output"] {
 }
 utl::info FLW 953 "Resized $resized drivers near their load limit."
 
+# SRAM INPUTS
+# The SRAMs allow 0.595 ns of slew at slow, which a long wire alone can spend (run 014: an address pin of
+# two history macros at 1.7 ns). Each SRAM input over 0.45 ns at slow gets a buffer beside it.
+set sram_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 0.45} {
+    continue
+  }
+  set place [lmap value [lrange [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0 1] {ord::dbu_to_microns $value}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {$found} {
+    set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place \
+    -buffer_name eco_sram_input_$sram_buffers -net_name eco_sram_input_net_$sram_buffers
+  incr sram_buffers
+}
+utl::info FLW 959 "Buffered $sram_buffers SRAM inputs over 0.45 ns of slew."
+
 # LANE CLOCK BRANCHES
 # The tree step aligns each lane's registers with the core's on placement estimates, which put the
 # lanes' clock pins up to 0.4 ns too late against the core's registers once routed (run 013: the lanes'
