@@ -124,10 +124,8 @@ Hand-off views
 from the databases that were signed off: the lane's final database and the top's ECO variant
 (``VIEWS_TOP_RESULTS``, ``build/minke/results/ihp-sg13g2/minke/eco`` by default). ``make views-minke`` and
 ``make views-twlane`` write one level. Every input is checked first, and a missing one fails the target
-before anything is written. The release run column is to be filled with the run that builds the
-release's copy of each view, and run 014 stands there until then. So far the target has run only on
-stand-in inputs (the lane's final database and the top's floorplan database), not on signed-off
-databases.
+before anything is written. The release's copies were written by ``make views ECO_VARIANT=eco2`` from
+run 014's lane and the second ECO round of its top.
 
 .. list-table::
    :header-rows: 1

@@ -1378,9 +1378,210 @@ exception (none stands in either mode's constraints), so none of these misses co
 latency stays 16. The plan above answers each cause. The strip units, the stations and the far ends of the
 long nets are fenced into regions, every length is derived from the floorplan, the record write bus is
 planned with the one station that the RTL has, and the flow types the long nets so that global routing
-gives them Metal3 to Metal5. The second
-plan has not yet been measured on a routed top, so the miss stands in ``signoff/pending`` and the README
-until it is.
+gives them Metal3 to Metal5. The fences could not yet be applied (see Placement regions), so the release
+run measures the second plan on a placement without them.
+
+The release run (run 014) routed without the fences and with the long nets typed above 150 um. The check
+on its final database (after the ECO's second round) reads, path by path (a row with two or three paths
+is listed once for each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus (path)
+     - length, mm (plan)
+     - stations
+     - off the planned layers beyond pin access
+     - worst net off the layers
+     - verdict
+   * - sample port (1)
+     - 1.19 (1.52)
+     - 0
+     - 15.6%
+     - 74 um
+     - fail (layers, net off plan)
+   * - readout port (1)
+     - 0.06 (1.26)
+     - 0
+     - 17.4%
+     - 17 um
+     - fail (layers)
+   * - sample word (1)
+     - 1.75 (1.34)
+     - 0
+     - 4.6%
+     - 749 um
+     - fail (length, layers, net off plan)
+   * - set to lanes (1)
+     - 2.66 (3.54)
+     - 2
+     - 5.4%
+     - 979 um
+     - fail (layers, net off plan)
+   * - set to iq_path and trip_out (1)
+     - 1.33 (4.42)
+     - 1
+     - 4.6%
+     - 979 um
+     - fail (layers, net off plan)
+   * - record write (1)
+     - 2.85 (2.74)
+     - 1
+     - 4.6%
+     - 979 um
+     - fail (length, layers, net off plan)
+   * - record fields (1)
+     - 1.91 (2.00)
+     - 0
+     - 3.1%
+     - 659 um
+     - fail (layers, net off plan)
+   * - record controls (1)
+     - 1.40 (1.93)
+     - 0
+     - 1.9%
+     - 48 um
+     - pass
+   * - record read (1)
+     - 2.04 (3.79)
+     - 2
+     - 1.6%
+     - 36 um
+     - pass
+   * - history (1)
+     - 2.05 (5.46)
+     - 1
+     - 5.1%
+     - 234 um
+     - fail (layers, net off plan)
+   * - history (2)
+     - 1.02 (5.46)
+     - 1
+     - 13.0%
+     - 54 um
+     - fail (layers, net off plan)
+   * - history (3)
+     - 3.07 (5.46)
+     - 1
+     - 2.1%
+     - 96 um
+     - fail (layers, net off plan)
+   * - lane reports (1)
+     - 2.38 (3.41)
+     - 1
+     - 3.0%
+     - 226 um
+     - fail (layers, net off plan)
+   * - time (1)
+     - 1.49 (2.44)
+     - 1
+     - 10.0%
+     - 1968 um
+     - fail (layers, net off plan)
+   * - set strobe to the time base (1)
+     - 0.36 (2.75)
+     - 0
+     - 1.4%
+     - 17 um
+     - pass
+   * - register bus (1)
+     - 2.59 (5.98)
+     - 3
+     - 3.9%
+     - 925 um
+     - fail (layers, net off plan)
+   * - register bus (2)
+     - 2.56 (5.98)
+     - 3
+     - 5.3%
+     - 331 um
+     - fail (layers, net off plan)
+   * - register taps at the lanes (1)
+     - 1.89 (1.61)
+     - 0
+     - 5.0%
+     - 925 um
+     - fail (length, layers, net off plan)
+   * - register taps at the lanes (2)
+     - 1.39 (1.61)
+     - 0
+     - 16.7%
+     - 835 um
+     - fail (layers, net off plan)
+   * - register taps by the channel (1)
+     - 0.91 (1.55)
+     - 0
+     - 3.5%
+     - 96 um
+     - fail (layers, net off plan)
+   * - register taps by the channel (2)
+     - 0.44 (1.55)
+     - 0
+     - 2.7%
+     - 63 um
+     - fail (layers, net off plan)
+   * - time restart and PPS lost (1)
+     - 1.25 (2.48)
+     - 0
+     - 0.5%
+     - 9 um
+     - pass
+   * - traveling-wave mask state (1)
+     - 1.60 (2.74)
+     - 0
+     - 0.0%
+     - 0 um
+     - pass
+   * - loop mask state (1)
+     - 1.82 (4.46)
+     - 0
+     - 0.0%
+     - 0 um
+     - pass
+   * - record read request (1)
+     - 1.39 (1.47)
+     - 0
+     - 2.2%
+     - 727 um
+     - fail (layers, net off plan)
+   * - record read request (2)
+     - 1.00 (1.47)
+     - 0
+     - 4.1%
+     - 194 um
+     - fail (layers, net off plan)
+   * - loop decisions (1)
+     - 0.15 (3.19)
+     - 0
+     - 1.6%
+     - 5 um
+     - pass
+   * - group exchange (1)
+     - 1.13 (1.21)
+     - 0
+     - 5.6%
+     - 824 um
+     - fail (layers, net off plan)
+   * - inside iq_path (1)
+     - 0.48 (1.36)
+     - 0
+     - 0.0%
+     - 0 um
+     - pass
+   * - inside iq_path (2)
+     - 0.38 (1.36)
+     - 0
+     - 0.0%
+     - 0 um
+     - pass
+
+Fifteen of the 23 rows miss: three on length (sample word, record write, register taps at the lanes),
+where nothing holds the strip units at their planned places, and the rest on the layer rules, since nets
+under 150 um keep Metal2 and a few typed nets still carry long Metal2 runs, up to 1,968 um on the time bus.
+No bus path has a timing exception. The check does not report each segment's slack. Sign-off's setup and
+hold of run 014 hold every path of every bus, so no miss costs a cycle. The bus plan stays open in
+``signoff/pending``, after three placements that missed it (run 010 without fences, and the two fenced
+placements of run 013).
 
 Power
 -----

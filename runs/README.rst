@@ -99,6 +99,24 @@ the run used.
      - 0
      - see run record
      - 51.6%
+   * - 013
+     - minke, experiments
+     - detailed route (no fences), global route (fences)
+     - see run record
+     -
+     - +0.10 (flow estimate)
+     - 0 without fences, 6,291 and 16,653 with them
+     - 0 routing violations
+     - 50.6% (placed)
+   * - 014
+     - both, release
+     - final and ECO in two rounds, full sign-off
+     - +1.092 (sign-off, func slow)
+     - 0
+     - +0.052 (sign-off, shift fast)
+     - 0
+     - see run record
+     - 51.63%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -106,5 +124,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 and 011 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 014 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.
