@@ -670,7 +670,8 @@ Long buses
 
 Every bus and every net between units that runs over 1 mm in this floorplan is listed with its stations,
 apart from the nets named at the end of this section. The plan is frozen with the floorplan and its
-placement regions, and each bus is kept in the routed chip without timing exceptions. This is the
+placement regions at commit ec8bf7b, and each bus is to be kept in the routed chip without timing
+exceptions. This is the
 second bus plan. The routed top of run 010 missed the first, frozen at commit 49fba3b, on every row, and the
 first plan is kept below with the measurements that led to this revision.
 

@@ -41,3 +41,99 @@ The two loads are buf_1 cells on the scan inputs whose nets reach an antenna dio
 slews are history macro address pins at the end of long wires. The ECO now buffers every SRAM input over
 0.45 ns of slew at slow. Round two (variant ``eco2``, from round one's parasitics) resized 2 drivers,
 buffered 9 SRAM inputs, added 1 delay cell and routed 22 nets again. No lane branch needed more.
+
+Sign-off of round two
+---------------------
+
+``signoff run signoff/minke.toml -D results=build/minke/results/ihp-sg13g2/minke/eco2``. Its first run
+passed every check up to LVS and was then killed by the kernel for memory, while run 015's sign-off ran
+its DRC beside it, and was run again alone. When this record was written it had passed every check but
+DRC, whose extra0 deck was still running::
+
+    PASS  design size bench structure placement crossings equiv antenna grid parasitics
+    PASS  electrical   19 of 19 items passed
+    PASS  slack corners coverage exceptions clocks constrained sdc routing gatesim macros power ir
+    PASS  mutants rtl
+    PASS  lvs          26 of 26 items passed, 1929 s
+
+The DRC decks that had ended: front, wells, density, extra1 to extra4 with no marker; extra5 (the
+maximal rule set) with M2.d 423 and M3.d 33, all inside the six lanes, the markers that run 011's sign-off
+did not count since the lanes are black boxes to the top's DRC; back with Pad.fR on every pad (528 on
+Metal2, 80 on each of Metal3 to TopMetal1 and 107 on TopMetal2). None of the strap rules of run 011
+(Slt.c, TM1.b, TM2.bR, TV2.a, TV2.b) marks anything.
+
+Worst slack at sign-off, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +1.092
+     - +2.246
+     - +2.396
+     - +0.304
+     - +0.163
+     - +0.076
+   * - shift
+     - +2.126
+     - +5.160
+     - +6.607
+     - +0.304
+     - +0.163
+     - +0.052
+
+IR drop 0.40% on VDD and 0.44% on VSS, against 2.5%.
+
+Project checks on the database of round two
+-------------------------------------------
+
+::
+
+    PORT_SKEW func slow lane boundary: 1514 registers, insertion 3.374 ns, spread 0.309 ns, worst 0.209 ns from the mean (limit 0.300 ns) pass
+    PORT_SKEW func fast lane boundary: 1514 registers, insertion 1.569 ns, spread 0.212 ns, worst 0.121 ns from the mean (limit 0.300 ns) pass
+    PORT_SKEW PASS: every group within its limit at 6_final.odb and 6_final.odb
+    SCAN_SHIFT PASS: 4 chains shift, lengths 2006 2006 2006 2004, 8022 of 8022 scan flops
+    XCHECK PASS: 0 of 14 control outputs unknown from 0.5 to 200.0 us (netlist)
+    UTILIZATION PASS: minke 51.63% at 6_final.odb (at most 52.0%), twlane 62.28% at 6_final.odb (no target)
+    BOND_LIST PASS: 80 pads of .../eco2/6_final.odb in the order of flow/minke/bond_list.txt
+    BUS_PLAN FAIL: 15 of 23 buses miss the plan at 6_final.odb, 0 timing exceptions on their paths
+
+Flat timing follows the sign-off run and had not run.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 011 and 012
+     - run 014
+   * - DRC markers on the supply straps
+     - 66
+     - 0 (the decks that ended)
+   * - pins over their load at slow
+     - 3 (344, 342 and 301 fF)
+     - 0
+   * - lane boundary, worst from the mean at slow
+     - spread 1.22 ns (run 010)
+     - 0.209 ns (spread 0.309 ns)
+   * - bus plan rows missing
+     - 9 of 9 (first plan)
+     - 15 of 23 (revised plan)
+
+Run 015
+-------
+
+``make signoff`` from an empty build on a clean checkout of commit f712aea ran in one piece through both
+levels (``SIGNOFF PASS twlane``), the top's flow and one ECO round. Its results equal run 014's round one,
+as the flow repeats exactly at eight threads, and so did its sign-off, which failed electrical on the same
+two loads and four SRAM address slews. It was stopped in DRC to give run 014's second sign-off the memory.
+A one-piece run that includes the SRAM-input rule (commit 23d63ec) has not been made.
