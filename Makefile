@@ -215,16 +215,40 @@ ci:
 	bash .ci/run
 
 # SIGN-OFF
-# Both levels from an empty build: the lane to its views, then the top, each held to its floorplan
-# targets and signed off. The lane's sign-off runs beside the top's flow. The top's last misses are mended by the ECO from sign-off's parasitics of its
-# final database, and the ECO's result is signed off; the project's own checks then read it. A failed
-# check does not stop the rest.
+# Both levels to GDS, each held to its floorplan targets and signed off: the lane to its views, then the
+# top. A stage runs again only when its inputs' content has changed (STAGES above), so after a fix
+# `make signoff` starts again from the stage that changed; `make clean signoff` starts from an empty
+# build. The lane's sign-off runs beside the top's flow. The top's last misses are mended by the ECO
+# rounds from sign-off's parasitics of its final database, and the last round's result is signed off;
+# the project's own checks then read it. A failed check does not stop the rest.
 lane_results := build/twlane/results/$(PLATFORM)/twlane/base
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach block,$(BLOCKS),build/$(block)/results build/$(block)/logs build/$(block)/reports \
+	  build/$(block)/objects $(call stamps,$(block))) build/minke/eco_variant build/signoff build/checks build/views
+
+# ECO ROUNDS
+# Round one (variant eco) starts from sign-off's parasitics of the routed top. Sign-off's parasitics,
+# electrical and slack checks then read its result; if any of them fails, round two (variant eco2)
+# starts from round one's database and those parasitics. The variant to sign off is written to
+# build/minke/eco_variant.
+eco_check = signoff run signoff/minke.toml -D results=build/minke/results/$(PLATFORM)/minke/$(1) \
+  --only parasitics,electrical,slack --out build/signoff/minke-$(1)
+
+.PHONY: minke-eco-rounds
+minke-eco-rounds:
+	rm -f build/minke/eco_variant
+	$(MAKE) minke-eco
+	if $(call eco_check,eco); then \
+	  echo eco > build/minke/eco_variant; \
+	else \
+	  $(MAKE) minke-eco ECO_VARIANT=eco2 ECO_ODB=build/minke/results/$(PLATFORM)/minke/eco/6_final.odb \
+	    ECO_SPEF_DIR=build/signoff/minke-eco/parasitics && echo eco2 > build/minke/eco_variant; \
+	fi
 
 .PHONY: signoff
 signoff:
-	rm -rf $(foreach block,$(BLOCKS),build/$(block)/results build/$(block)/logs build/$(block)/reports \
-	  build/$(block)/objects $(call stamps,$(block)))
 	@status=0; \
 	$(MAKE) twlane-abstract || exit 1; \
 	$(MAKE) check-floorplan BLOCK=twlane CHECK_STAGE=3_place || status=1; \
@@ -234,12 +258,15 @@ signoff:
 	cat build/signoff-twlane.log; \
 	$(MAKE) check-floorplan BLOCK=minke CHECK_STAGE=3_place || status=1; \
 	signoff run signoff/minke.toml --only parasitics || exit 1; \
-	$(MAKE) minke-eco || exit 1; \
-	signoff run signoff/minke.toml -D results=$(eco_results) || status=1; \
-	scripts/xcheck --netlist $(eco_results)/6_final.v $(lane_results)/6_final.v || status=1; \
-	scripts/scan_shift $(eco_results)/6_final.v $(lane_results)/6_final.v || status=1; \
-	scripts/utilization $(eco_results)/6_final.odb $(lane_results)/6_final.odb || status=1; \
-	scripts/port_skew $(eco_results)/6_final.odb || status=1; \
-	scripts/bus_plan --odb $(eco_results)/6_final.odb || status=1; \
+	$(MAKE) minke-eco-rounds || exit 1; \
+	final=build/minke/results/$(PLATFORM)/minke/$$(cat build/minke/eco_variant); \
+	echo "signoff: the ECO's variant $$final is signed off"; \
+	signoff run signoff/minke.toml -D results=$$final || status=1; \
+	scripts/xcheck --netlist $$final/6_final.v $(lane_results)/6_final.v || status=1; \
+	scripts/scan_shift $$final/6_final.v $(lane_results)/6_final.v || status=1; \
+	scripts/utilization $$final/6_final.odb $(lane_results)/6_final.odb || status=1; \
+	scripts/port_skew $$final/6_final.odb || status=1; \
+	scripts/bus_plan --odb $$final/6_final.odb || status=1; \
+	scripts/bond_list $$final/6_final.odb || status=1; \
 	scripts/flat_timing || status=1; \
 	exit $$status

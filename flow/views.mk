@@ -10,7 +10,8 @@ ECO_VARIANT ?= eco
 VIEWS_DIR ?= build/views
 VIEWS_WORK_HOME ?= build
 VIEWS_LANE_RESULTS ?= build/twlane/results/$(PLATFORM)/twlane/base
-VIEWS_TOP_RESULTS ?= build/minke/results/$(PLATFORM)/minke/$(ECO_VARIANT)
+# The top's variant is the one that make signoff's ECO rounds ended with, where it has run.
+VIEWS_TOP_RESULTS ?= build/minke/results/$(PLATFORM)/minke/$(or $(shell cat build/minke/eco_variant 2>/dev/null),$(ECO_VARIANT))
 VIEWS_SIGNOFF ?= build/signoff
 
 views_corners := slow typ fast

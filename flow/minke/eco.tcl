@@ -40,41 +40,75 @@ remove_fillers
 global_route -start_incremental
 
 # DRIVERS NEAR THEIR LOAD LIMIT
-# repair_design judges loads by its own estimate of the wires, which ran short of sign-off's extraction
-# on long routed nets (run 012: two buf_1 and one scan flop 1 to 44 fF over their 300 fF). Each driver
-# that sign-off's parasitics put above 90% of its Liberty limit, which in this kit is 300 fF for each
-# unit of drive strength, first takes the next stronger cell of its kind.
-set resized 0
-foreach pin [get_pins -of_objects [get_nets *] -filter "direction == output"] {
-  set cell [get_cells -of_objects $pin]
-  if {![regexp {^(sg13g2_.*_)([0-9]+)$} [get_property $cell ref_name] -> family strength]} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
+# Every load and slew repair of this stage works from sign-off's parasitics, with 10% of margin under
+# the Liberty limit. repair_design is not run here: the nets that it makes have no parasitics in this
+# session until they are routed, so it judged them unloaded (run 014, round one: buf_1 repeaters beside
+# the scan input pads driving 1.7 mm of wire to 347 fF, and a fanout buffer driving two history
+# macros' address pin 800 um away at 1.7 ns of slew).
+# Each driver that sign-off's parasitics put above 90% of its Liberty limit, which in this kit is
+# 300 fF for each unit of drive strength, first takes the next stronger cell of its kind. A driver
+# with no stronger cell (a pad's core output, limited to 0.51 pF, or a cell at its strongest) gets a
+# buf_8 beside it that takes every load of the net. So does a driver whose net has over 2.0 ns of slew
+# at any pin, 80% of the cells' 2.507 ns at slow (the routed top of run 014: a nor3_1 driving 520 um of
+# wire at 3.76 ns).
+proc net_load {net} {
   set load 0.0
   foreach scene [sta::scenes] {
     set load [expr {max($load, [$net capacitance $scene max])}]
   }
-  if {$load <= 0.9 * 0.3e-12 * $strength} {
-    continue
-  }
-  set stronger ""
-  foreach size {2 4 8 16} {
-    set candidate [get_lib_cells -quiet */$family$size]
-    if {$size > $strength && $candidate ne "" && ![get_property [lindex $candidate 0] dont_use]} {
-      set stronger [lindex $candidate 0]
-      break
-    }
-  }
-  if {$stronger eq ""} {
-    utl::warn FLW 951 "No stronger cell for [get_full_name $cell] at [format %.1f [expr {$load * 1e15}]] fF."
-    continue
-  }
-  utl::info FLW 952 "[get_full_name $cell]: [format %.1f [expr {$load * 1e15}]] fF, [get_property $cell ref_name] to [get_name $stronger]."
-  replace_cell $cell $stronger
-  incr resized
+  return $load
 }
-utl::info FLW 953 "Resized $resized drivers near their load limit."
+set resized 0
+set split 0
+foreach pin [get_pins -of_objects [get_nets *] -filter "direction == output"] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set net [get_nets -of_objects $pin]
+  set load [net_load $net]
+  set stronger ""
+  if {[regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family strength]} {
+    set limit [expr {0.3e-12 * $strength}]
+    foreach size {2 4 8 16} {
+      set candidate [get_lib_cells -quiet */$family$size]
+      if {$size > $strength && $candidate ne "" && ![get_property [lindex $candidate 0] dont_use]} {
+        set stronger [lindex $candidate 0]
+        break
+      }
+    }
+  } elseif {[regexp {^sg13g2_IOPad} $master] && [get_property $pin lib_pin_name] eq "p2c"} {
+    set limit 0.51e-12
+  } else {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  foreach load_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load_pin slew_max])}]
+  }
+  set slow [expr {$slew > 2.0}]
+  if {$load <= 0.9 * $limit && !$slow} {
+    continue
+  }
+  if {$stronger ne "" && !$slow} {
+    utl::info FLW 952 "[get_full_name $cell]: [format %.1f [expr {$load * 1e15}]] fF, $master to [get_name $stronger]."
+    replace_cell $cell $stronger
+    incr resized
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set place [lmap value [lrange [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0 1] {ord::dbu_to_microns $value}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {$found} {
+    set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  utl::info FLW 960 "[get_full_name $pin] ($master): [format "%.1f fF, %.2f ns" [expr {$load * 1e15}] $slew]; a buf_8 beside it takes [llength $loads] loads."
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $place \
+    -buffer_name eco_load_split_$split -net_name eco_load_split_net_$split
+  incr split
+}
+utl::info FLW 953 "Resized $resized drivers near their load limit and put buffers beside $split drivers."
 
 # SRAM INPUTS
 # The SRAMs allow 0.595 ns of slew at slow, which a long wire alone can spend (run 014: an address pin of
@@ -186,9 +220,6 @@ dict for {name pin} $facing {
 set arrivals [lmap pin [dict values $facing] {get_property $pin arrival_max_rise}]
 utl::info FLW 958 [format "Added %d buffers in front of early registers that face the lanes, now %.3f to %.3f ns" \
   $register_clock_buffers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# SLEW AND LOAD
-repair_design -slew_margin 10 -cap_margin 10
 
 # HOLD
 # sd3 adds about 0.27 ns at the fast corner and sd1 about 0.12 ns. The clock buffers above take up to
