@@ -266,7 +266,7 @@ signoff:
 	scripts/scan_shift $$final/6_final.v $(lane_results)/6_final.v || status=1; \
 	scripts/utilization $$final/6_final.odb $(lane_results)/6_final.odb || status=1; \
 	scripts/port_skew $$final/6_final.odb || status=1; \
-	scripts/bus_plan --odb $$final/6_final.odb || status=1; \
+	scripts/bus_plan --odb $$final/6_final.odb --spef-dir build/signoff/minke/parasitics || status=1; \
 	scripts/bond_list $$final/6_final.odb || status=1; \
 	scripts/flat_timing || status=1; \
 	exit $$status

@@ -1211,6 +1211,12 @@ Metal5. The check reports the worst net of each bus and reads the figures from t
      - at most 2% of the bus's wire
    * - off the planned layers on one net, beyond pin access
      - at most 50 um of the net's wire
+   * - setup slack of each segment
+     - at least 0 ns at the slow corner in the functional mode
+
+Each segment of a row (launching registers to the first station, station to station, last station to the
+far end, each way where a bus runs both ways) is timed for setup on sign-off's slow parasitics with the
+functional constraints, and a segment without a timed path fails its row.
 
 It also reads both modes' constraints and fails on any false path, maximum or minimum delay or multicycle
 path that names a register, pin or net of a bus, or that names one clock alone at both ends, which covers

@@ -23,7 +23,7 @@ check-port-skew:
 	scripts/port_skew
 
 check-bus-plan:
-	scripts/bus_plan
+	scripts/bus_plan --spef-dir build/signoff/minke/parasitics
 
 # Every check runs, and the target fails if any one did.
 checks:

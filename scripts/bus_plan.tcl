@@ -87,12 +87,14 @@ proc read_plan {file} {
   return [list $buses $rules]
 }
 
-# Pin-access layers and reach (um), and the limits on wire off the planned layers beyond pin access,
-# as a share of a bus's routed wire (percent) and as the wire of one net (um)
+# Pin-access layers and reach (um), the limits on wire off the planned layers beyond pin access, as a
+# share of a bus's routed wire (percent) and as the wire of one net (um), and the least setup slack of a
+# segment (ns), which is empty where the plan asks for none
 proc access_rule {rules file} {
   set reach ""
   set limit ""
   set net_limit ""
+  set slack_limit ""
   foreach row $rules {
     lassign $row rule figure
     if {[regexp {^pin access on (Metal[1-5]) and (Metal[1-5])$} $rule -> low high]} {
@@ -108,6 +110,10 @@ proc access_rule {rules file} {
       if {![regexp {^at most ([0-9.]+) um of the net's wire$} $figure -> net_limit]} {
         finish "per-net figure \"$figure\" is not understood"
       }
+    } elseif {$rule eq "setup slack of each segment"} {
+      if {![regexp {^at least (-?[0-9.]+) ns at the slow corner in the functional mode$} $figure -> slack_limit]} {
+        finish "slack figure \"$figure\" is not understood"
+      }
     } else {
       finish "rule \"$rule\" is not understood"
     }
@@ -115,7 +121,7 @@ proc access_rule {rules file} {
   if {$reach eq "" || $limit eq "" || $net_limit eq ""} {
     finish "no pin-access rule, off-plan limit and per-net limit under \"Long buses\" in $file"
   }
-  return [list $access_layers $reach $limit $net_limit]
+  return [list $access_layers $reach $limit $net_limit $slack_limit]
 }
 
 # Station text as a least and a most count
@@ -479,6 +485,83 @@ proc layer_lengths {nets access reach} {
   return $result
 }
 
+# SEGMENT TIMING
+# A segment is named by its registers without bit and cell suffixes, or by its macros, lanes or pads.
+# Names that differ only in their numbers are shown once with a star.
+proc label {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    set name [regsub {^u_core/} [plain_name [$iterm getInst]] ""]
+    dict set names [regsub {(\[[0-9]+\])?\$.*$} $name ""] 1
+  }
+  set groups {}
+  foreach name [dict keys $names] {
+    dict lappend groups [regsub -all {[0-9]+} $name *] $name
+  }
+  set shown {}
+  dict for {key members} $groups {
+    lappend shown [expr {[llength $members] > 1 ? $key : [lindex $members 0]}]
+  }
+  set shown [lsort $shown]
+  if {[llength $shown] > 3} {
+    return "[join [lrange $shown 0 1] {, }] and [expr {[llength $shown] - 2}] more"
+  }
+  return [join $shown ", "]
+}
+
+# Worst setup slack (ns) from the output pins STARTS to the input pins ENDS, with the end pin of the
+# worst path, or an empty slack and the reason why none was found. Every net of the segment must carry
+# parasitics.
+proc segment_slack {starts ends nets} {
+  set missing {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && !([dict exists $::sta_pins $iterm]
+          && [sta::parasitics_annotated [dict get $::sta_pins $iterm] [sta::cmd_scene]])} {
+        lappend missing [string map {\\ ""} [$net getName]]
+      }
+    }
+  }
+  if {[llength $missing]} {
+    return [list "" "[llength $missing] of [llength $nets] nets without parasitics, first [lindex $missing 0]"]
+  }
+
+  # A station flop's scan input is fed by its chain neighbour, often a flop of the same bus, so the scan
+  # pins are left out of the ends. A pad is no timing end, and its path is followed to the port.
+  set start_pins [lmap iterm $starts {dict get $::sta_pins $iterm}]
+  set end_pins {}
+  set to -to
+  foreach iterm $ends {
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    lappend end_pins [dict get $::sta_pins $iterm]
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set to -through
+    }
+  }
+  if {[llength $end_pins] == 0} {
+    return [list "" "no data pin among its ends"]
+  }
+  if {[catch {sta::find_timing_paths -path_delay max -through $start_pins $to $end_pins \
+      -group_path_count 1 -endpoint_path_count 1} found]} {
+    return [list "" "the timer failed: $found"]
+  }
+  set worst ""
+  set at ""
+  foreach path_end $found {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set at [get_full_name [get_property $path_end endpoint]]
+    }
+  }
+  if {$worst eq ""} {
+    return [list "" "no timed path from [llength $start_pins] start pins to [llength $end_pins] end pins"]
+  }
+  return [list $worst $at]
+}
+
 # SESSION
 # Every row is read and checked against its path before the database is, so that a plan the check does
 # not understand fails at once.
@@ -498,7 +581,10 @@ foreach row $rows {
   dict set planned $bus [list $planned_length {*}[planned_stations $stations_text $planned_length] \
     [planned_layers $layers_text] $stations_text $layers_text]
 }
-lassign [access_rule $rules $plan] access_layers reach off_plan_limit net_limit
+lassign [access_rule $rules $plan] access_layers reach off_plan_limit net_limit slack_limit
+if {$slack_limit ne "" && $spef eq ""} {
+  finish "the plan asks for the setup slack of each segment, and no parasitics were given"
+}
 dict for {bus unused} $paths {
   if {![dict exists $planned $bus]} {
     finish "the path \"$bus\" has no row in the plan"
@@ -514,8 +600,21 @@ if {[catch {
   finish $message
 }
 
+# Sign-off writes its parasitics with plain slashes in every name, while the clock tree escapes the
+# slashes of the names it makes under u_core. Those are renamed here, in this session only, so that
+# read_spef finds their nets.
+set block [ord::get_db_block]
+if {$spef ne ""} {
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+    }
+  }
+}
+
 set failed {}
 set bus_instances {}
+set reports {}
 dict for {bus plan_row} $planned {
   lassign $plan_row planned_length least most layers stations_text layers_text
 
@@ -529,7 +628,7 @@ dict for {bus plan_row} $planned {
     set sources [lmap iterm [sources_of $start] {list $iterm 0.0}]
     set members [lmap source $sources {[[lindex $source 0] getInst] getName}]
     if {[llength $sources] == 0} {
-      puts "BUS_PLAN $bus ($direction): FAIL: no register or pin matches its start"
+      lappend reports [list $bus "BUS_PLAN $bus ($direction): FAIL: no register or pin matches its start"]
       dict set failed $bus 1
       continue
     }
@@ -538,6 +637,7 @@ dict for {bus plan_row} $planned {
     set count 0
     set nets {}
     set notes {}
+    set segments {}
     foreach station $stations {
       lassign [walk $sources [list regs $station] $depth] reached used
       if {[llength $reached] == 0} {
@@ -547,6 +647,8 @@ dict for {bus plan_row} $planned {
       }
       incr count
       lappend nets {*}$used
+      lappend segments [list [lmap item $sources {lindex $item 0}] [lmap item $reached {lindex $item 0}] \
+        [lmap name $used {$block findNet $name}]]
       set sources {}
       foreach item $reached {
         lassign $item iterm distance
@@ -558,12 +660,15 @@ dict for {bus plan_row} $planned {
     }
     lassign [walk $sources $end $depth] reached used
     if {[llength $reached] == 0} {
-      puts "BUS_PLAN $bus ($direction): FAIL: the end is not reached, the walk stops at [stop_summary][expr {[llength $notes] ? "; [join $notes {; }]" : ""}]"
+      lappend reports [list $bus "BUS_PLAN $bus ($direction): FAIL: the end is not reached, the walk stops at\
+ [stop_summary][expr {[llength $notes] ? "; [join $notes {; }]" : ""}]"]
       dict set failed $bus 1
       continue
     }
     set length [expr {[tcl::mathfunc::max {*}[lmap item $reached {lindex $item 1}]] / 1000.0}]
     lappend nets {*}$used
+    lappend segments [list [lmap item $sources {lindex $item 0}] [lmap item $reached {lindex $item 0}] \
+      [lmap name $used {$block findNet $name}]]
     lappend members {*}[lmap item $reached {[[lindex $item 0] getInst] getName}] {*}$nets
     dict lappend bus_instances $bus {*}[lsort -unique $members]
 
@@ -593,8 +698,8 @@ dict for {bus plan_row} $planned {
       }
     }
     if {$total == 0.0} {
-      puts [format "BUS_PLAN %s (%d): FAIL: its nets have no routing, length %.2f mm (plan %s), stations %d (plan %s)" \
-        $bus $direction $length $planned_length $count $stations_text]
+      lappend reports [list $bus [format "BUS_PLAN %s (%d): FAIL: its nets have no routing, length %.2f mm (plan %s),\
+ stations %d (plan %s)" $bus $direction $length $planned_length $count $stations_text]]
       dict set failed $bus 1
       continue
     }
@@ -615,15 +720,98 @@ dict for {bus plan_row} $planned {
     if {$worst_off > $net_limit} {
       lappend misses "net off plan"
     }
-    set verdict [expr {[llength $misses] ? "FAIL ([join $misses {, }])" : "pass"}]
-    if {[llength $misses]} {
-      dict set failed $bus 1
-    }
-    puts [format "BUS_PLAN %s (%d): %s: length %.2f mm (plan %s), stations %d (plan %s), %.1f%% off %s,\
- %.1f%% pin access (%s), worst net %.0f um off (%s)%s" \
-      $bus $direction $verdict $length $planned_length $count $stations_text $share $layers_text $access_share $usage \
-      $worst_off [string map {\\ ""} $worst_net] [expr {[llength $notes] ? "; [join $notes {; }]" : ""}]]
+    set figures [format "length %.2f mm (plan %s), stations %d (plan %s), %.1f%% off %s, %.1f%% pin access (%s),\
+ worst net %.0f um off (%s)" $length $planned_length $count $stations_text $share $layers_text $access_share $usage \
+      $worst_off [string map {\\ ""} $worst_net]]
+    lappend reports [list $bus "$bus ($direction)" $misses $figures $notes $segments]
   }
+}
+
+# SEGMENT SLACK
+# The segments are timed at the slow corner in the mode of the first constraints, with every clock
+# propagated. The parasitics are read after the constraints, because a load set after read_spef is timed
+# wrongly until they are read again.
+set mode [file rootname [file tail [lindex $sdc_files 0]]]
+if {[catch {read_sdc [lindex $sdc_files 0]} message]} {
+  finish "read_sdc [lindex $sdc_files 0]: $message"
+}
+set sta_pins {}
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  set channel [open $spef]
+  set divider ""
+  while {$divider eq "" && [gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+  }
+  close $channel
+  if {$divider eq ""} {
+    finish "no *DIVIDER in the header of $spef"
+  }
+  sta::set_path_divider $divider
+  if {[catch {read_spef $spef} message]} {
+    finish "read_spef $spef: $message"
+  }
+  sta::set_path_divider /
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+}
+if {$slack_limit eq ""} {
+  set slack_limit 0.0
+}
+
+set timed 0
+set untimed 0
+set worst_slack ""
+foreach report $reports {
+  lassign $report bus name misses figures notes segments
+  if {[llength $report] == 2} {
+    puts $name
+    continue
+  }
+
+  set slack_text "segment slack not judged"
+  if {$spef ne ""} {
+    set worst ""
+    set missing 0
+    foreach segment $segments {
+      lassign $segment starts ends nets
+      set segment_name "$name [label $starts] -> [label $ends]"
+      lassign [segment_slack $starts $ends $nets] slack reason
+      if {$slack eq ""} {
+        puts "BUS_PLAN SEGMENT $segment_name: FAIL: $reason"
+        incr missing
+        continue
+      }
+      puts [format "BUS_PLAN SEGMENT %s: %ssetup %.3f ns (%s, slow) at %s" \
+        $segment_name [expr {$slack < $slack_limit ? "FAIL: " : ""}] $slack $mode $reason]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    incr timed [expr {[llength $segments] - $missing}]
+    incr untimed $missing
+    if {$worst ne "" && ($worst_slack eq "" || $worst < $worst_slack)} {
+      set worst_slack $worst
+    }
+    if {$worst eq ""} {
+      set slack_text "no segment timed"
+    } else {
+      set slack_text [format "worst segment setup %.3f ns" $worst]
+    }
+    if {$missing} {
+      append slack_text ", $missing of [llength $segments] segments untimed"
+    }
+    if {$missing || ($worst ne "" && $worst < $slack_limit)} {
+      lappend misses "slack"
+    }
+  }
+
+  set verdict [expr {[llength $misses] ? "FAIL ([join $misses {, }])" : "pass"}]
+  if {[llength $misses]} {
+    dict set failed $bus 1
+  }
+  puts "BUS_PLAN $name: $verdict: $figures, $slack_text[expr {[llength $notes] ? "; [join $notes {; }]" : ""}]"
 }
 
 # TIMING EXCEPTIONS
@@ -641,7 +829,7 @@ dict for {bus names} $bus_instances {
   }
 }
 foreach sdc $sdc_files {
-  if {[catch {read_sdc $sdc} message]} {
+  if {$sdc ne [lindex $sdc_files 0] && [catch {read_sdc $sdc} message]} {
     finish "read_sdc $sdc: $message"
   }
   set written $::work/[file rootname [file tail $sdc]].sdc
@@ -682,5 +870,10 @@ foreach sdc $sdc_files {
   }
 }
 
-puts "BUS_PLAN RESULT [dict size $planned] [dict size $failed] $exceptions"
+if {$worst_slack ne ""} {
+  set worst_slack [format %.3f $worst_slack]
+} else {
+  set worst_slack -
+}
+puts "BUS_PLAN RESULT [dict size $planned] [dict size $failed] $exceptions $worst_slack $timed $untimed $mode"
 exit 0
