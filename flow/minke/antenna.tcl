@@ -4,3 +4,8 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+if {$::long_nets_held} {
+  set ::long_nets_held 0
+  untype_long_nets
+}

@@ -34,20 +34,69 @@ proc long_signal_nets {} {
   return $found
 }
 
+# TYPING
+# Each call below types every long signal net, and the nets go back to signals after it unless the
+# stage holds them (BUS_LAYERS in route.tcl). Repairs between the calls route the nets that they change
+# again inside the global router, where these commands are not called.
+set ::long_nets_typed 0
+if {![info exists ::long_nets_held]} {
+  set ::long_nets_held 0
+}
+
+# A net that a repair splits off a typed net is born a clock net too. The clock nets from before the first
+# typing are kept, and every other clock net goes back to a signal at the end.
+proc type_long_nets {} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_nets_before]} {
+    set ::clock_nets_before [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        dict set ::clock_nets_before [$net getName] 1
+      }
+    }
+  }
+  foreach net [long_signal_nets] {
+    $net setSigType CLOCK
+    incr ::long_nets_typed
+  }
+  return $::long_nets_typed
+}
+
+proc untype_long_nets {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $::clock_nets_before [$net getName]]} {
+      $net setSigType SIGNAL
+    }
+  }
+  set ::long_nets_typed 0
+  unset ::clock_nets_before
+}
+
+proc with_long_nets_typed {command arguments} {
+  set count [type_long_nets]
+  set failed [catch {$command {*}$arguments} result]
+  if {!$::long_nets_held} {
+    untype_long_nets
+  }
+  if {$failed} {
+    error $result
+  }
+  return [list $count $result]
+}
+
 if {[info commands flow_global_route] eq ""} {
   rename global_route flow_global_route
 }
 proc global_route {args} {
-  set nets [long_signal_nets]
-  foreach net $nets {
-    $net setSigType CLOCK
+  lassign [with_long_nets_typed flow_global_route $args] count
+  utl::info FLW 954 "Global route: $count long signal nets on Metal3 to Metal5."
+}
+
+# Antenna repair routes the nets that get diodes again inside the global router, so it gets the typing too
+# where the stage holds it.
+if {$::long_nets_held && [info commands flow_repair_antennas] eq ""} {
+  rename repair_antennas flow_repair_antennas
+  proc repair_antennas {args} {
+    return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
   }
-  set failed [catch {flow_global_route {*}$args} message]
-  foreach net $nets {
-    $net setSigType SIGNAL
-  }
-  if {$failed} {
-    error $message
-  }
-  utl::info FLW 954 "Global route: [llength $nets] long signal nets on Metal3 to Metal5."
 }

@@ -4,7 +4,68 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# BUS LAYERS
+# With BUS_LAYERS=1 in the environment, the stage keeps the long nets typed from its first global route to
+# the end of its antenna repair, takes Metal2 out of the lane array and its channels, and buffers every
+# signal pad on the core side. Without it the stage routes as the release build did.
+set ::long_nets_held [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)}]
 source $::env(BLOCK_HOME)/long_nets.tcl
+set block [ord::get_db_block]
+
+# The long nets that cross the lane array run upright in the channels beside the lanes. Once overflow is
+# removed there, the global router moves such runs onto Metal2 whatever the net's layer range (run 014:
+# up to 2.4 mm on one time bit), so Metal2 gets no capacity over the array and 80 um to each side of it.
+if {$::long_nets_held} {
+  set lane_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "twlane"} {
+      continue
+    }
+    $inst getBBox
+  }]
+  set side [ord::microns_to_dbu 80]
+  set left [expr {[tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]] - $side}]
+  set bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+  set right [expr {[tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]] + $side}]
+  set top [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
+  set_global_routing_region_adjustment [lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}] \
+    -layer Metal2 -adjustment 1.0
+}
+
+# PAD BUFFERS
+# The global router gives no net that touches a pad cell the clock layer range, so each signal pad gets a
+# buffer beside its core pin and the long net starts or ends at that buffer. The clock pads keep their
+# trees.
+if {$::long_nets_held} {
+  set pad_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] ||
+        [regexp {^u_pad_(clk|smp_clk|ring_clk|rd_clk)$} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || $pin ni {p2c c2p}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if {$pin eq "p2c"} {
+        set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      } else {
+        set loads [get_pins [$inst getName]/c2p]
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $place \
+        -buffer_name pad_buffer_$pad_buffers -net_name pad_buffer_net_$pad_buffers
+      incr pad_buffers
+    }
+  }
+  utl::info FLW 948 "Buffered $pad_buffers signal pads on the core side."
+}
 
 # LANE TO LANE NETS
 # A lane output that reaches other lanes runs across the array from the lane's own output cell, and with
