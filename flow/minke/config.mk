@@ -111,5 +111,6 @@ export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_HOME)/detail_route.tcl
 # Decap cells break the Metal1 spacing rule beside routed wires, so the rows are filled with fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

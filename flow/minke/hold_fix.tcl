@@ -29,6 +29,11 @@ estimate_parasitics -global_routing
 set margin 0.1
 
 # REPAIR
+# The repair routes the nets that it changes again inside the global router, so with BUS_LAYERS=1 the
+# Metal2 capacity is taken out as in the route stage.
+if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
+  keep_metal2_out_of_channels
+}
 detailed_placement
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose

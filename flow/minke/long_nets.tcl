@@ -100,3 +100,35 @@ if {$::long_nets_held && [info commands flow_repair_antennas] eq ""} {
     return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
   }
 }
+
+# METAL2 BESIDE THE MACROS
+# The long nets that cross the lane array run upright in the channels beside the lanes, and those that cross
+# the records row in the record channel and the row's narrow ends. Once overflow is removed there, the global
+# router moves such runs onto Metal2 whatever the net's layer range (run 014: up to 2.4 mm on one time bit,
+# run 017: 698 um beside record macro 1), so Metal2 gets no capacity over the lane array and 80 um to each
+# side of it, nor across the records row. Over the macros themselves Metal2 is blocked already.
+proc macro_row_box {master_pattern} {
+  set boxes [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst getBBox
+  }]
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
+proc keep_metal2_out_of_channels {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set side [ord::microns_to_dbu 80]
+  lassign [macro_row_box twlane] left bottom right top
+  set lane_array [list [expr {$left - $side}] $bottom [expr {$right + $side}] $top]
+  lassign [macro_row_box RM_IHPSG13_1P_2048x64*] left bottom right top
+  set records_row [list [$core xMin] $bottom [$core xMax] $top]
+  foreach box [list $lane_array $records_row] {
+    set_global_routing_region_adjustment [lmap value $box {ord::dbu_to_microns $value}] \
+      -layer Metal2 -adjustment 1.0
+  }
+}

@@ -7,29 +7,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # BUS LAYERS
 # With BUS_LAYERS=1 in the environment, the stage keeps the long nets typed from its first global route to
-# the end of its antenna repair, takes Metal2 out of the lane array and its channels, and buffers every
-# signal pad on the core side. Without it the stage routes as the release build did.
+# the end of its antenna repair, takes Metal2 out of the lane array, the records row and their channels,
+# and buffers every signal pad on the core side. Without it the stage routes as the release build did.
 set ::long_nets_held [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)}]
 source $::env(BLOCK_HOME)/long_nets.tcl
 set block [ord::get_db_block]
 
-# The long nets that cross the lane array run upright in the channels beside the lanes. Once overflow is
-# removed there, the global router moves such runs onto Metal2 whatever the net's layer range (run 014:
-# up to 2.4 mm on one time bit), so Metal2 gets no capacity over the array and 80 um to each side of it.
 if {$::long_nets_held} {
-  set lane_boxes [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "twlane"} {
-      continue
-    }
-    $inst getBBox
-  }]
-  set side [ord::microns_to_dbu 80]
-  set left [expr {[tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]] - $side}]
-  set bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
-  set right [expr {[tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]] + $side}]
-  set top [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
-  set_global_routing_region_adjustment [lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}] \
-    -layer Metal2 -adjustment 1.0
+  keep_metal2_out_of_channels
 }
 
 # PAD BUFFERS

@@ -1,0 +1,16 @@
+# ANTENNA REPAIR AFTER DETAILED ROUTING
+# The flow repairs the antennas that detailed routing leaves and routes each net that gets a diode again in
+# the global router, with Metal2 to Metal5 and all of Metal2's capacity unless told otherwise. In run 017
+# that gave 20 of the 38 long nets with over 50 um of Metal2 their runs, up to 906 um on set_data[61]
+# in the record channel. With BUS_LAYERS=1 those nets are typed and Metal2 is taken out as in the route
+# stage. The nets go back to signals before detailed routing starts again.
+if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
+  source $::env(BLOCK_HOME)/long_nets.tcl
+  keep_metal2_out_of_channels
+  if {[info commands flow_repair_antennas] eq ""} {
+    rename repair_antennas flow_repair_antennas
+    proc repair_antennas {args} {
+      return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
+    }
+  }
+}
