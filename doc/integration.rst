@@ -120,12 +120,13 @@ protection. A core reset makes the chip answer with ready = 0 until it ends.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/views/minke`` and ``build/views/twlane``,
-from the databases that were signed off: the lane's final database and the top's ECO variant
-(``VIEWS_TOP_RESULTS``, ``build/minke/results/ihp-sg13g2/minke/eco`` by default). ``make views-minke`` and
-``make views-twlane`` write one level. Every input is checked first, and a missing one fails the target
-before anything is written. The release's copies were written by ``make views ECO_VARIANT=eco2`` from
-run 014's lane and the second ECO round of its top.
+``make views`` writes the views of both levels into ``build/views/minke`` and ``build/views/twlane``, from
+the databases that were signed off: the lane's final database and the top's ECO variant
+(``VIEWS_TOP_RESULTS``). ``make views-minke`` and ``make views-twlane`` write one level. Every input is
+checked first, and a missing one fails the target before anything is written. ``make signoff`` records
+which ECO variant it signed off, and ``make views`` takes that one. The release's copies were written by
+``make views`` after ``make signoff`` on the same clean checkout (run 016), from its lane and the ECO's
+single round of its top.
 
 .. list-table::
    :header-rows: 1
@@ -137,35 +138,35 @@ run 014's lane and the second ECO round of its top.
    * - layout
      - ``LEVEL.gds``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - abstract
      - ``LEVEL.lef``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - netlist
      - ``LEVEL.v``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - netlist with supply pins
      - ``LEVEL_pg.v``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``make views-LEVEL``
-     - run 014
+     - run 016
    * - bond list
      - ``build/bond_list/minke_bond_list.csv``
      - ``scripts/bond_list``
-     - run 014
+     - run 016
 
 Where each view comes from:
 
@@ -193,7 +194,7 @@ side's order with ``flow/minke/bond_list.txt``, which the floorplan reads and wh
 part's south-edge order, and fails on any difference. Pads and bond pads are placed at floorplan with a
 firm placement, so the floorplan's database already gives the list.
 
-``doc/bond_list.csv`` is a copy written by ``scripts/bond_list`` from the floorplan database built at
-commit 4a2f1d9, and its first line says so. It passed the comparison with ``flow/minke/bond_list.txt``,
+``doc/bond_list.csv`` is a copy written by ``scripts/bond_list`` from the final layout of run 016, the
+release, and its first line says so. It passed the comparison with ``flow/minke/bond_list.txt``,
 and the script fails on ``tests/cases/bond_list_swapped.txt``, a copy of that order with ``smp_frame`` and
 ``smp_valid`` swapped.

@@ -863,6 +863,21 @@ Metal5. A span of 50 um would keep the short hops between neighbouring stations 
 routing overflowed with it (16,653 against 6,291 without the typing, on the fenced placement of run 013),
 so the release run keeps 150 um.
 
+The typing alone did not keep the long nets off Metal2 (run 014: 90 mm of long Metal2 guide runs on 238
+nets, up to 2.4 mm on one time bit). Two router behaviours account for it. The global router gives the
+clock range to no net that touches a pad cell, so every net from a pad kept Metal2. And once its extra
+iterations remove overflow, it moves runs in the channels beside the lanes onto Metal2 whatever the net's
+range. Repairs inside the stage also route the nets that they change without the typing. With
+``BUS_LAYERS=1`` the route stage therefore keeps the long nets typed from its first global route to the
+end of its antenna repair, takes Metal2 out of the lane array and 80 um to each side of it, and buffers
+every signal pad on its core side (58 buffers). Run 017 measured this on the release build's clock tree:
+long Metal2 guide runs fell to about 2 mm, global routing had no overflow, and the bus-plan check found 12
+of 23 rows missing against 15. Most runs left after it came from the antenna repair after detailed
+routing, which routed its nets again without the typing, so run 018 gives that repair and the hold-fix
+rounds the same typing and capacities and also takes Metal2 out across the records row: 11 of 23 rows
+missing. The switch is off in the release build, whose sign-off came first, and neither run had an ECO or
+a sign-off.
+
 Lengths
 ~~~~~~~
 
@@ -1388,9 +1403,9 @@ planned with the one station that the RTL has, and the flow types the long nets 
 gives them Metal3 to Metal5. The fences could not yet be applied (see Placement regions), so the release
 run measures the second plan on a placement without them.
 
-The release run (run 014) routed without the fences and with the long nets typed above 150 um. The check
-on its final database (after the ECO's second round) reads, path by path (a row with two or three paths
-is listed once for each):
+The release run (run 016) routed without the fences and with the long nets typed above 150 um. The check
+on its final database, with every segment timed for setup on sign-off's slow parasitics, reads, path by
+path (a row with two or three paths is listed once for each):
 
 .. list-table::
    :header-rows: 1
@@ -1400,195 +1415,226 @@ is listed once for each):
      - stations
      - off the planned layers beyond pin access
      - worst net off the layers
+     - worst segment setup, ns
      - verdict
    * - sample port (1)
      - 1.19 (1.52)
      - 0
      - 15.6%
      - 74 um
+     - +15.296
      - fail (layers, net off plan)
    * - readout port (1)
      - 0.06 (1.26)
      - 0
      - 17.4%
      - 17 um
+     - +1.900
      - fail (layers)
    * - sample word (1)
      - 1.75 (1.34)
      - 0
      - 4.6%
      - 749 um
+     - +34.440
      - fail (length, layers, net off plan)
    * - set to lanes (1)
      - 2.66 (3.54)
      - 2
-     - 5.4%
+     - 5.9%
      - 979 um
+     - +6.258
      - fail (layers, net off plan)
    * - set to iq_path and trip_out (1)
      - 1.33 (4.42)
      - 1
-     - 4.6%
+     - 5.1%
      - 979 um
+     - +3.117
      - fail (layers, net off plan)
    * - record write (1)
      - 2.85 (2.74)
      - 1
-     - 4.6%
+     - 4.8%
      - 979 um
+     - +6.491
      - fail (length, layers, net off plan)
    * - record fields (1)
      - 1.91 (2.00)
      - 0
      - 3.1%
      - 659 um
+     - +6.436
      - fail (layers, net off plan)
    * - record controls (1)
      - 1.40 (1.93)
      - 0
      - 1.9%
      - 48 um
+     - +5.669
      - pass
    * - record read (1)
      - 2.04 (3.79)
      - 2
      - 1.6%
      - 36 um
+     - +6.942
      - pass
    * - history (1)
      - 2.05 (5.46)
      - 1
-     - 5.1%
+     - 5.2%
      - 234 um
+     - +7.096
      - fail (layers, net off plan)
    * - history (2)
      - 1.02 (5.46)
      - 1
      - 13.0%
      - 54 um
+     - +4.469
      - fail (layers, net off plan)
    * - history (3)
      - 3.07 (5.46)
      - 1
-     - 2.1%
+     - 2.0%
      - 96 um
-     - fail (layers, net off plan)
+     - +5.561
+     - fail (net off plan)
    * - lane reports (1)
      - 2.38 (3.41)
      - 1
      - 3.0%
      - 226 um
+     - +7.229
      - fail (layers, net off plan)
    * - time (1)
      - 1.49 (2.44)
      - 1
      - 10.0%
      - 1968 um
+     - +7.867
      - fail (layers, net off plan)
    * - set strobe to the time base (1)
      - 0.36 (2.75)
      - 0
      - 1.4%
      - 17 um
+     - +8.029
      - pass
    * - register bus (1)
      - 2.59 (5.98)
      - 3
      - 3.9%
      - 925 um
+     - +5.746
      - fail (layers, net off plan)
    * - register bus (2)
      - 2.56 (5.98)
      - 3
-     - 5.3%
-     - 331 um
+     - 5.0%
+     - 293 um
+     - +6.299
      - fail (layers, net off plan)
    * - register taps at the lanes (1)
      - 1.89 (1.61)
      - 0
      - 5.0%
      - 925 um
+     - +4.867
      - fail (length, layers, net off plan)
    * - register taps at the lanes (2)
      - 1.39 (1.61)
      - 0
      - 16.7%
      - 835 um
+     - +5.553
      - fail (layers, net off plan)
    * - register taps by the channel (1)
      - 0.91 (1.55)
      - 0
      - 3.5%
      - 96 um
+     - +5.563
      - fail (layers, net off plan)
    * - register taps by the channel (2)
      - 0.44 (1.55)
      - 0
      - 2.7%
      - 63 um
+     - +8.660
      - fail (layers, net off plan)
    * - time restart and PPS lost (1)
      - 1.25 (2.48)
      - 0
      - 0.5%
      - 9 um
+     - +8.851
      - pass
    * - traveling-wave mask state (1)
      - 1.60 (2.74)
      - 0
      - 0.0%
      - 0 um
+     - +6.515
      - pass
    * - loop mask state (1)
      - 1.82 (4.46)
      - 0
      - 0.0%
      - 0 um
+     - +5.744
      - pass
    * - record read request (1)
      - 1.39 (1.47)
      - 0
-     - 2.2%
-     - 727 um
+     - 4.3%
+     - 739 um
+     - +7.821
      - fail (layers, net off plan)
    * - record read request (2)
      - 1.00 (1.47)
      - 0
      - 4.1%
      - 194 um
+     - +7.273
      - fail (layers, net off plan)
    * - loop decisions (1)
      - 0.15 (3.19)
      - 0
      - 1.6%
      - 5 um
+     - +8.878
      - pass
    * - group exchange (1)
      - 1.13 (1.21)
      - 0
      - 5.6%
      - 824 um
+     - +8.306
      - fail (layers, net off plan)
    * - inside iq_path (1)
      - 0.48 (1.36)
      - 0
      - 0.0%
      - 0 um
+     - +3.370
      - pass
    * - inside iq_path (2)
      - 0.38 (1.36)
      - 0
      - 0.0%
      - 0 um
+     - +2.168
      - pass
 
-Fifteen of the 23 rows miss: three on length (sample word, record write, register taps at the lanes),
-where nothing holds the strip units at their planned places, and the rest on the layer rules, since nets
-under 150 um keep Metal2 and a few typed nets still carry long Metal2 runs, up to 1,968 um on the time bus.
-No bus path has a timing exception. The check does not report each segment's slack. Sign-off's setup and
-hold of run 014 hold every path of every bus, so no miss costs a cycle. The bus plan stays open in
-``signoff/pending``, after three placements that missed it (run 010 without fences, and the two fenced
-placements of run 013).
+Fifteen of the 23 rows miss, the same rows as in run 014: three on length (sample word, record write,
+register taps at the lanes), where nothing holds the strip units at their planned places, and the rest on
+the layer rules. Every segment meets setup at slow in the functional mode, the worst by 1.900 ns on the
+readout port, and sign-off's setup and hold checks pass on every path of every bus, so no miss costs a
+cycle. No bus path has a timing exception. The bus plan stays open in ``signoff/pending``, after three
+placements that missed it (run 010 without fences, and the two fenced placements of run 013) and the layer
+work of runs 017 and 018, which brought the misses to 11 of 23 without a sign-off.
 
 Power
 -----

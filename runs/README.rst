@@ -117,6 +117,33 @@ the run used.
      - 0
      - see run record
      - 51.63%
+   * - 016
+     - both, release 1.0
+     - ``make clean signoff`` in one piece, ECO in one round, SIGNOFF PASS at both levels
+     - +1.094 (sign-off, func slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 51.63%
+   * - 017
+     - minke, BUS_LAYERS=1
+     - final from run 016's clock tree, no ECO
+     - +1.064 (sign-off's slack check, func slow)
+     - 0
+     - -0.095 (shift fast, before an ECO)
+     - 0
+     - 0 router
+     - see run record
+   * - 018
+     - minke, BUS_LAYERS=1
+     - final from run 016's clock tree, no ECO
+     -
+     -
+     -
+     - 0
+     - 0 router
+     - see run 017's record
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -124,5 +151,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 014 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 018 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.
