@@ -2,8 +2,8 @@
 =================================================
 
 ``make clean signoff`` was run once on a clean checkout of commit 885a8ed, with ``build/`` a link to an
-empty folder. It ran in one piece from 08:25 to 11:16 UTC (2 h 51 min) and needed no step by hand. Both levels, the ECO, the
-ECO's check, the top's sign-off and the project's checks ran from the recipe.
+empty folder. It ran in one piece from 08:25 to 11:16 UTC (2 h 51 min) and needed no step by hand. Both
+levels, the ECO, the ECO's check, the top's sign-off and the project's checks ran from the recipe.
 
 Lane and flow
 -------------
@@ -19,10 +19,10 @@ the 28 placement-region items, since the fences stay off.
 ECO in one round
 ----------------
 
-Run 014's first round made misses of its own. Its ``repair_design`` placed buf_1 repeaters beside the
-scan input pads and a fanout buffer beside two history macros' address pin, and then judged them from
-their unrouted nets, which carry no parasitics in that session (347 fF on a 300 fF driver, 1.7 ns of
-slew against 0.595 at the history address pins). The ECO now runs no ``repair_design``. Every repair
+Run 014's first round made misses of its own. Its ``repair_design`` placed buf_1 repeaters beside the scan
+input pads and a fanout buffer 400 to 1,200 um from the two history address pins that it drove, and judged
+them from their unrouted nets, which carry no parasitics in that session (347 fF on a 300 fF driver, 1.7
+ns of slew against 0.595 at the history address pins). The ECO now runs no ``repair_design``. Every repair
 comes from sign-off's parasitics of the routed top, with a margin under the Liberty limit:
 
 * a driver over 90% of its load limit takes the next stronger cell of its kind;
@@ -149,3 +149,6 @@ Not checked or open
 * The bus plan (15 of 23 rows) and the top's 28 placement-region items stay open in ``signoff/pending``.
 * One hold endpoint at fast sits 2 ps under the ECO's 0.05 ns target (+0.0476 ns after the 50 ps hold
   uncertainty, against run 014's +0.052 ns).
+* Commit 382b0ae adds the switch ``BUS_LAYERS`` and a detailed-route hook. With the switch off, its route
+  stage and finish, run from this run's clock tree at eight threads, gave the same final netlist and DEF
+  as this run (equal checksums).

@@ -99,5 +99,6 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
   order.
 
 The figures above come from the runs and commits that each row names. Commits after 885a8ed change the
-bus-plan check, add the switch `BUS_LAYERS` (off by default) and update the documents. With the switch off
-the route stage is meant to do what it did in run 016, but no `make signoff` has been run on those commits.
+bus-plan check, add the switch `BUS_LAYERS` (off by default) and update the documents. With the switch off,
+the route stage and finish of commit 382b0ae, run from run 016's clock tree at eight threads, gave the same
+final netlist and DEF as run 016 (equal checksums). No full `make signoff` has been run on those commits.
