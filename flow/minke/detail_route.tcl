@@ -7,10 +7,5 @@
 if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
   source $::env(BLOCK_HOME)/long_nets.tcl
   keep_metal2_out_of_channels
-  if {[info commands flow_repair_antennas] eq ""} {
-    rename repair_antennas flow_repair_antennas
-    proc repair_antennas {args} {
-      return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
-    }
-  }
+  type_antenna_repair
 }

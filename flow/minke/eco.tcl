@@ -18,6 +18,15 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 source $::env(FASTROUTE_TCL)
 source $::env(BLOCK_HOME)/long_nets.tcl
 
+# BUS LAYERS
+# With BUS_LAYERS=1 the nets that the ECO routes again get the route stage's Metal2 capacities, and its
+# antenna repair the typing, so that a net split off by a new buffer stays off Metal2 (run 018: 748 um of
+# Metal2 on a record-capture net that the ECO split).
+if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
+  keep_metal2_out_of_channels
+  type_antenna_repair
+}
+
 set block [ord::get_db_block]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

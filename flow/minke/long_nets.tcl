@@ -93,12 +93,18 @@ proc global_route {args} {
 }
 
 # Antenna repair routes the nets that get diodes again inside the global router, so it gets the typing too
-# where the stage holds it.
-if {$::long_nets_held && [info commands flow_repair_antennas] eq ""} {
-  rename repair_antennas flow_repair_antennas
-  proc repair_antennas {args} {
-    return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
+# where the stage holds it, and in the sessions that BUS_LAYERS=1 asks it of.
+proc type_antenna_repair {} {
+  if {[info commands ::flow_repair_antennas] eq ""} {
+    rename ::repair_antennas ::flow_repair_antennas
+    proc ::repair_antennas {args} {
+      return [lindex [with_long_nets_typed flow_repair_antennas $args] 1]
+    }
   }
+}
+
+if {$::long_nets_held} {
+  type_antenna_repair
 }
 
 # METAL2 BESIDE THE MACROS
