@@ -5,6 +5,9 @@ BLOCKS := twlane minke
 # Fixed so that placement and repair repeat from run to run.
 NUM_CORES := 8
 
+# The top's bus-layer measures (flow/minke/config.mk); the switch is part of every stage's hash.
+export BUS_LAYERS ?= 1
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
@@ -24,9 +27,9 @@ help:
 
 # STAGES
 # A stage runs again when the content of its inputs changes, not their dates: the block's config.mk, the
-# files that the stage's flow variables name, the library and block files that those source, and the
-# stamp of the stage before. The stamp holds the hash of all of these and is written only when the stage
-# has finished.
+# files that the stage's flow variables name, the library and block files that those source, the
+# BUS_LAYERS switch and the stamp of the stage before. The stamp holds the hash of all of these and is
+# written only when the stage has finished.
 synth_files := VERILOG_FILES SDC_FILE
 floorplan_files := PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS FOOTPRINT_TCL MAKE_TRACKS \
                    FASTROUTE_TCL MACRO_PLACEMENT MACRO_PLACEMENT_TCL PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL \
@@ -81,7 +84,7 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	  | grep . | sort -u); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files /dev/null | $(sourced_files)); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files $$$$library /dev/null | $(sourced_files)); \
-	hash=$$$$(cat flow/$(1)/config.mk $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
+	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
 	  $(if $($(2)_after),$(stamps)/$($(2)_after)) | sha256sum | cut -c1-64); \
 	if [ "$$$$hash" = "$$$$(cat $(stamps)/$(2) 2>/dev/null)" ] && [ -e $(results)/$($(2)_output) ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \

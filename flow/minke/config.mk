@@ -6,6 +6,11 @@ export BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_HOME := $(abspath $(BLOCK_HOME)/../..)
 export FLOW_LIB = $(PROJECT_HOME)/flow/lib
 
+# BUS LAYERS
+# The route stage's bus-layer measures (doc/plan.rst, Long buses: route.tcl, detail_route.tcl,
+# hold_fix.tcl and the ECO) are on unless BUS_LAYERS=0 is given. Runs up to 016 had them off.
+export BUS_LAYERS ?= 1
+
 # SOURCES
 # The lane is a hardened block, read here as its abstract and timing views.
 export SYNTH_HDL_FRONTEND = slang
