@@ -272,4 +272,6 @@ signoff:
 	scripts/bus_plan --odb $$final/6_final.odb --spef-dir build/signoff/minke/parasitics || status=1; \
 	scripts/bond_list $$final/6_final.odb || status=1; \
 	scripts/flat_timing || status=1; \
+	scripts/antenna_strict $(lane_results)/6_final.gds twlane || status=1; \
+	scripts/antenna_strict $$final/6_final_sealed.gds minke || status=1; \
 	exit $$status

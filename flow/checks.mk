@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # The targets that sign-off does not measure. Each script prints one PASS or FAIL line with its figure
 # and fails when it cannot run. Inputs default to the latest databases and sign-off's outputs under build/.
-CHECKS := check-xcheck check-scan-shift check-flat-timing check-utilization check-port-skew check-bus-plan
+CHECKS := check-xcheck check-scan-shift check-flat-timing check-utilization check-port-skew check-bus-plan \
+  check-antenna-strict
 
 # Files that stand for minke in place of its RTL, such as the top's and the lane's final netlists.
 XCHECK_NETLIST ?=
@@ -24,6 +25,12 @@ check-port-skew:
 
 check-bus-plan:
 	scripts/bus_plan --spef-dir build/signoff/minke/parasitics
+
+# The lane's abstract carries no antenna values, so the top's gates behind its pins are checked on the
+# GDS with the kit's antenna rules, a diode counted only from the layer that joins it.
+check-antenna-strict:
+	scripts/antenna_strict build/twlane/results/ihp-sg13g2/twlane/base/6_final.gds twlane
+	scripts/antenna_strict $(or $(ANTENNA_GDS),build/minke/results/ihp-sg13g2/minke/$(or $(shell cat build/minke/eco_variant 2>/dev/null),base)/6_final_sealed.gds) minke
 
 # Every check runs, and the target fails if any one did.
 checks:
