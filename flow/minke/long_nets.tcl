@@ -2,11 +2,14 @@
 # The bus plan keeps long runs on Metal3 to Metal5 and leaves Metal2 to the rows. The global router has a
 # layer range for signals and one for clock nets, and none for a single net, so every global route types
 # each signal net whose pins lie more than 150 um apart as a clock net for the call, and back as a signal
-# after it. The clock tree's own nets take the same range. At 50 um, global routing overflowed (run 013).
+# after it. The clock tree's own nets take the same range. At 50 um, global routing overflowed on the
+# fenced placement (run 013). With BUS_LAYERS=1 the span is 50 um, the bus plan's limit for one net off
+# its layers, which routed without overflow on the unfenced placement (run 020).
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set ::long_net_span [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS) ? 50 : 150}]
 
 proc long_signal_nets {} {
-  set reach [ord::microns_to_dbu 150]
+  set reach [ord::microns_to_dbu $::long_net_span]
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
