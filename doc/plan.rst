@@ -875,8 +875,15 @@ long Metal2 guide runs fell to about 2 mm, global routing had no overflow, and t
 of 23 rows missing against 15. Most runs left after it came from the antenna repair after detailed
 routing, which routed its nets again without the typing, so run 018 gives that repair and the hold-fix
 rounds the same typing and capacities and also takes Metal2 out across the records row: 11 of 23 rows
-missing. The switch is off in the release build, whose sign-off came first, and neither run had an ECO or
-a sign-off.
+missing. Neither run had an ECO or a sign-off. The switch is on by default from commit 4cacdc5. Run 019
+built the chip with it through the ECO and a full sign-off, which passed every check but the record (the
+wire length 2.3% over the recorded figure): 11 of 23 rows missing after the flow and 12 after the ECO.
+
+Most of the rows that still missed did so on one net with more than 50 um off Metal3 to Metal5, and most
+of those nets spanned 50 to 150 um, under the typing span. With ``BUS_LAYERS=1`` the flow now types every
+net from a span of 50 um. On the placement without fences, global routing had no overflow with 9,764 typed
+nets (run 020, from run 019's clock tree), 9 of 23 rows missed and no row had more than 2% of its wire off
+its layers. That layout has had no ECO and no sign-off.
 
 Lengths
 ~~~~~~~
@@ -1213,7 +1220,7 @@ The check reports it apart and does not count it as off the plan, because a cell
 Metal3 only through a short Metal2 piece. The rest of the wire off the planned layers must stay at or under
 2% of the bus's routed wire, and at or under 50 um on any one net of the bus, so that a single net cannot
 hide a long run on Metal2 in a wide bus. 50 um is the span under which the flow leaves a net on Metal2 to
-Metal5. The check reports the worst net of each bus and reads the figures from this table:
+Metal5 with ``BUS_LAYERS=1`` from commit 9b6de6f. Release 1.0 and run 019 typed nets from 150 um. The check reports the worst net of each bus and reads the figures from this table:
 
 .. list-table::
    :header-rows: 1

@@ -144,6 +144,24 @@ the run used.
      - 0
      - 0 router
      - see run 017's record
+   * - 019
+     - both, ``BUS_LAYERS`` on
+     - ``make signoff`` in one piece, ECO in one round, SIGNOFF PASS twlane, minke failed only the record check
+     - +1.025 (sign-off, func slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 51.6%
+   * - 020
+     - minke, 50 um typing span
+     - final from run 019's clock tree, no ECO
+     - +1.113 (sign-off's slack check, func slow)
+     - 0
+     - -0.029 (shift fast, before an ECO)
+     - 0
+     - 0 router
+     - see run record
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -151,5 +169,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 018 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 020 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.

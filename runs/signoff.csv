@@ -16,7 +16,7 @@ minke,setup_slack_ns,1.0786
 minke,synth_cells,28275
 minke,timed_endpoints,23722
 minke,trip_latency_range,0
-minke,wire_length_um,3.29324e+06
+minke,wire_length_um,3.36867e+06
 twlane,bench_cycles_per_set,90
 twlane,bench_sets_lost,0
 twlane,bench_trip_latency,16

@@ -12,8 +12,13 @@ eight SRAMs and an 80-pad ring.
 
 Release 1.0 is built from commit 885a8ed: `make clean signoff` and `make views` ran once on a clean
 checkout of it (run 016, runs/016-minke-release.rst). Both levels are signed off, `twlane` and `minke`
-(SIGNOFF PASS). The bus plan is not kept in the routed chip, and the top's placement regions are off
-(see below).
+(SIGNOFF PASS). The bus plan is not kept in the routed chip, the top's placement regions are off, and the
+project's strict antenna check, written after the release, fails on gates inside the lanes (see below).
+
+Run 019 repeated `make signoff` on a clean checkout of commit 4cacdc5 with the route stage's bus-layer
+measures on (runs/019-minke-bus-layers-signoff.rst). The lane signed off. The top passed 29 of its 30 sign-off checks,
+DRC and LVS among them, and failed the record check, because its wire length is 2.3% over the figure that
+runs/signoff.csv held from run 011. The file now holds run 019's figure, and run 019 is not a release.
 
 ## Targets and results
 
@@ -33,7 +38,8 @@ commit 885a8ed, runs/016-minke-release.rst); the lane's from the same run.
 | port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.221 ns from the mean at slow, 0.116 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 016 |
 | DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off; run 011's 66 strap markers gone | run 016 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
-| bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 15 of 23 rows of the revised plan miss (3 on length, 12 on layers); every segment meets setup (worst +1.900 ns); no timing exception on any bus path; 11 of 23 with `BUS_LAYERS=1` (run 018, not signed off) | run 016 |
+| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass; the project's strict check (a diode counted from the layer that joins it) finds 260 gates over the ratio of 200 (worst 1002), 254 of them inside the lanes; run 016 was not checked and has the same diodes | run 019 |
+| bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 15 of 23 rows of the revised plan miss (3 on length, 12 on layers); every segment meets setup (worst +1.900 ns); no timing exception on any bus path. With the bus-layer measures 12 of 23 (run 019, after its ECO), and 9 of 23 with the 50 um typing span (run 020, before an ECO) | run 016 |
 
 ## What is closed and what is open
 
@@ -65,6 +71,18 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   the global router: it gives no net at a pad the clock layer range, and it moves runs beside the macros
   onto Metal2 whatever the range. The route stage's switch `BUS_LAYERS=1` answers both and brought the
   misses to 11 of 23 (runs 017 and 018), but it has had no ECO and no sign-off, so the release leaves it off.
+- Bus plan with the bus-layer measures (run 019): 12 of 23 rows miss, 3 on length and 9 on one net each
+  with more than 50 um off Metal3 to Metal5. Most of those nets span less than the 150 um from which the
+  flow typed a net. With a 50 um span (run 020, commit 9b6de6f) 9 rows miss and none has more than 2% of its
+  wire off its layers, but that layout has had no ECO or sign-off.
+- Strict antennas (scripts/antenna_strict, run 019): 260 gates over the kit's ratio of 200 when a diode
+  counts only from the layer that joins it, 254 of them inside the lanes, behind lane inputs whose diodes
+  the top places beside the pins. Sign-off's antenna check cannot judge the lanes' inputs (their abstract
+  has no gate areas), and the kit's deck counts any diode on the finished net, so both pass. The fix, a
+  diode inside the lane at each input, has not been built. Release 1.0 has the same diodes and was not
+  checked.
+- Sign-off of run 019's top: every check but the record passed (wire length 2.3% over the recorded
+  figure); the next full sign-off reads the renewed figure.
 - The placement-region items of `check_floorplan` fail on the top (28 items), since the fences are off.
 - Hold at fast is +0.048 ns over the 50 ps hold uncertainty at one endpoint, 4 ps less than run 014's
   +0.052 ns. The ECO pads hold to 0.05 ns on its own estimate, and the routed result fell 2 ps under it.
@@ -93,12 +111,18 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 - `make views`: the hand-off views of both levels (doc/integration.rst), after `make signoff`.
 - `make twlane-place`, `make minke-final` and the other stages (`make help`); `make minke-eco` for one ECO
   round; `make checks` for the project's own checks; `make picture BLOCK=minke` for the layout picture.
-- `BUS_LAYERS=1` in the environment switches the route stage's bus-layer measures on (doc/plan.rst, Long
-  buses).
+- The route stage's bus-layer measures (doc/plan.rst, Long buses) are on by default from commit 4cacdc5.
+  `BUS_LAYERS=0` in the environment or on make's command line turns them off and gives the flow of
+  release 1.0.
+- `scripts/antenna_strict GDS TOPCELL` runs the kit's antenna rules with each diode counted from the layer
+  that joins it, which sign-off does not do (over an hour on the top). `make signoff` and `make checks` run
+  it on both levels.
 - `scripts/bond_list` writes the bond list from a final layout and checks it against the floorplan's pad
   order.
 
 The figures above come from the runs and commits that each row names. Commits after 885a8ed change the
-bus-plan check, add the switch `BUS_LAYERS` (off by default) and update the documents. With the switch off,
-the route stage and finish of commit 382b0ae, run from run 016's clock tree at eight threads, gave the same
-final netlist and DEF as run 016 (equal checksums). No full `make signoff` has been run on those commits.
+bus-plan check and the documents, add the switch `BUS_LAYERS` (on by default from 4cacdc5, run 019), add
+the strict antenna check (f048a59) and, with the switch on, type long nets from a span of 50 um
+(9b6de6f, run 020). With the switch off, the route stage and finish of commit 382b0ae, run from run 016's
+clock tree at eight threads, gave the same final netlist and DEF as run 016 (equal checksums). No full
+`make signoff` has been run on the commits after 4cacdc5, and the next one builds a different top layout.
