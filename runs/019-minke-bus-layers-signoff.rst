@@ -7,6 +7,8 @@ measures of runs 017 and 018 and went through the ECO and a full sign-off with t
 It ran in one piece from 12:40 to 17:41 UTC (5 h 1 min, the top's DRC alone 2 h 35 min) and needed no
 step by hand. The lane signed off, and the top failed one check, the record.
 
+The layout after the ECO is in ``runs/pictures/minke_run019.png``.
+
 Lane and flow
 -------------
 

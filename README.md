@@ -16,9 +16,10 @@ checkout of it (run 016, runs/016-minke-release.rst). Both levels are signed off
 project's strict antenna check, written after the release, fails on gates inside the lanes (see below).
 
 Run 019 repeated `make signoff` on a clean checkout of commit 4cacdc5 with the route stage's bus-layer
-measures on (runs/019-minke-bus-layers-signoff.rst). The lane signed off. The top passed 29 of its 30 sign-off checks,
-DRC and LVS among them, and failed the record check, because its wire length is 2.3% over the figure that
-runs/signoff.csv held from run 011. The file now holds run 019's figure, and run 019 is not a release.
+measures on (runs/019-minke-bus-layers-signoff.rst). The lane signed off. The top passed 29 of its 30
+sign-off checks, DRC and LVS among them, and failed the record check, because its wire length is 2.3% over
+the figure that runs/signoff.csv held from run 011. The file now holds run 019's figure, and run 019 is
+not a release.
 
 ## Targets and results
 
