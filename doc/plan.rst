@@ -879,8 +879,8 @@ missing. Neither run had an ECO or a sign-off. The switch is on by default from 
 built the chip with it through the ECO and a full sign-off, which passed every check but the record (the
 wire length 2.3% over the recorded figure): 11 of 23 rows missing after the flow and 12 after the ECO.
 
-Most of the rows that still missed did so on one net with more than 50 um off Metal3 to Metal5, and most
-of those nets spanned 50 to 150 um, under the typing span. With ``BUS_LAYERS=1`` the flow now types every
+Most of the rows that still missed did so on one net with more than 50 um off Metal3 to Metal5. Four of
+the worst, read in run 019's layout, spanned 99 to 134 um, under the typing span. With ``BUS_LAYERS=1`` the flow now types every
 net from a span of 50 um. On the placement without fences, global routing had no overflow with 9,764 typed
 nets (run 020, from run 019's clock tree), 9 of 23 rows missed and no row had more than 2% of its wire off
 its layers. That layout has had no ECO and no sign-off.

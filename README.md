@@ -73,8 +73,8 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   onto Metal2 whatever the range. The route stage's switch `BUS_LAYERS=1` answers both and brought the
   misses to 11 of 23 (runs 017 and 018), but it has had no ECO and no sign-off, so the release leaves it off.
 - Bus plan with the bus-layer measures (run 019): 12 of 23 rows miss, 3 on length and 9 on one net each
-  with more than 50 um off Metal3 to Metal5. Most of those nets span less than the 150 um from which the
-  flow typed a net. With a 50 um span (run 020, commit 9b6de6f) 9 rows miss and none has more than 2% of its
+  with more than 50 um off Metal3 to Metal5. Four of the worst that we read span less than the 150 um from
+  which the flow typed a net. With a 50 um span (run 020, commit 9b6de6f) 9 rows miss and none has more than 2% of its
   wire off its layers, but that layout has had no ECO or sign-off.
 - Strict antennas (scripts/antenna_strict, run 019): 260 gates over the kit's ratio of 200 when a diode
   counts only from the layer that joins it, 254 of them inside the lanes, behind lane inputs whose diodes
