@@ -67,9 +67,9 @@ Results
 
 The sample port, the record fields and the three register-tap rows now pass. No row has more than 2% of
 its wire off its planned layers. The nine rows left miss on length (sample word, record write, register
-taps at the lanes, the three that the fences would fix) and on single nets with a long Metal2 run, now
-typed nets that were split by a repair or rerouted after one (``net15113`` with 544 um, ``net12550`` with
-428 um, ``net13860`` with 285 um). We did not find where those runs were made. The one hold miss is a
+taps at the lanes, the three that the fences would fix) and on single nets with a long run off the layers
+(``net15113`` with 544 um, ``net12550`` with 428 um, ``net13860`` with 285 um). We did not read where
+those runs lie or why the router made them. The one hold miss is a
 ``set_toggle`` path into the set crossing's first stage, and the load misses are the class that the ECO
 mends.
 
