@@ -44,6 +44,13 @@ final_files := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL P
 abstract_files := FLOW_SDC
 abstract_scripts := flow/lib/abstract.tcl
 
+# The top's stages read the lane's and the SRAMs' views through these lists, so each of its stages hashes
+# them, and the lane's GDS joins the hash of the stage that merges it. The lane's netlist and clock
+# latency are read by name in the place stage, the tree's hook and the ECO.
+minke_view_files := ADDITIONAL_LEFS ADDITIONAL_LIBS ADDITIONAL_SLOW_LIBS ADDITIONAL_FAST_LIBS ADDITIONAL_TYP_LIBS
+minke_final_view_files := ADDITIONAL_GDS
+lane_views = $(or $(LANE_VIEWS),$(CURDIR)/$(call results,twlane))
+
 synth_after :=
 floorplan_after := synth
 global_place_after := floorplan
@@ -80,8 +87,8 @@ define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	@mkdir -p $(stamps)
-	@files=$$$$($(call orfs,$(1)) $(addprefix print-,$($(2)_files)) | sed 's/^[A-Z_]*://' | tr ' ' '\n' \
-	  | grep . | sort -u); \
+	@files=$$$$($(call orfs,$(1)) $(addprefix print-,$($(2)_files) $($(1)_view_files) $($(1)_$(2)_view_files)) \
+	  | sed 's/^[A-Z_]*://' | tr ' ' '\n' | grep . | sort -u); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files /dev/null | $(sourced_files)); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files $$$$library /dev/null | $(sourced_files)); \
 	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
@@ -108,6 +115,8 @@ route_command = $(or $(call block_command,$(1),route),$(call stage_command,$(1),
 final_command = $(or $(call block_command,$(1),final),$(call stage_command,$(1),$(final_steps)))
 
 minke_global_place_scripts := flow/minke/regions.txt
+minke_place_scripts = $(lane_views)/6_final.v
+minke_cts_scripts = $(lane_views)/twlane_slow.latency
 
 # The top's global route repairs setup at the slow corner alone, and hold_fix.tcl then repairs hold with
 # the fast corner alone: with both loaded, the readout clock takes the slow corner's latency up to its
