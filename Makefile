@@ -259,12 +259,17 @@ minke-eco-rounds:
 	    ECO_SPEF_DIR=build/signoff/minke-eco/parasitics && echo eco2 > build/minke/eco_variant; \
 	fi
 
+# A development run can leave checks out or record its figures, e.g. TOP_SIGNOFF_ARGS="--only ... --record";
+# the release run gives neither.
+LANE_SIGNOFF_ARGS ?=
+TOP_SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) twlane-abstract || exit 1; \
 	$(MAKE) check-floorplan BLOCK=twlane CHECK_STAGE=3_place || status=1; \
-	signoff run signoff/twlane.toml > build/signoff-twlane.log 2>&1 & lane=$$!; \
+	signoff run signoff/twlane.toml $(LANE_SIGNOFF_ARGS) > build/signoff-twlane.log 2>&1 & lane=$$!; \
 	$(MAKE) minke-final || exit 1; \
 	wait $$lane || status=1; \
 	cat build/signoff-twlane.log; \
@@ -273,7 +278,7 @@ signoff:
 	$(MAKE) minke-eco-rounds || exit 1; \
 	final=build/minke/results/$(PLATFORM)/minke/$$(cat build/minke/eco_variant); \
 	echo "signoff: the ECO's variant $$final is signed off"; \
-	signoff run signoff/minke.toml -D results=$$final || status=1; \
+	signoff run signoff/minke.toml -D results=$$final $(TOP_SIGNOFF_ARGS) || status=1; \
 	scripts/xcheck --netlist $$final/6_final.v $(lane_results)/6_final.v || status=1; \
 	scripts/scan_shift $$final/6_final.v $(lane_results)/6_final.v || status=1; \
 	scripts/utilization $$final/6_final.odb $(lane_results)/6_final.odb || status=1; \
