@@ -15,14 +15,20 @@ source $::env(BLOCK_HOME)/shift.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-source $::env(FASTROUTE_TCL)
-source $::env(BLOCK_HOME)/long_nets.tcl
 
 # BUS LAYERS
 # With BUS_LAYERS=1 the nets that the ECO routes again get the route stage's Metal2 capacities, and its
 # antenna repair the typing, so that a net split off by a new buffer stays off Metal2 (run 018: 748 um of
-# Metal2 on a record-capture net that the ECO split).
-if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
+# Metal2 on a record-capture net that the ECO split). The database keeps the route stage's layer
+# capacities, which the flow's defaults in FASTROUTE_TCL (0.3 on every layer) would replace, so that
+# file is read only without BUS_LAYERS. The Metal2 obstructions in the macro channels come with the
+# database, or are added here to one routed without them.
+set bus_layers [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)}]
+if {!$bus_layers} {
+  source $::env(FASTROUTE_TCL)
+}
+source $::env(BLOCK_HOME)/long_nets.tcl
+if {$bus_layers} {
   keep_metal2_out_of_channels
   type_antenna_repair
 }

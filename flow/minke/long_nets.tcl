@@ -129,6 +129,59 @@ proc macro_row_box {master_pattern} {
     [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
 
+# The detailed router sees none of these capacities and leaves its guides for Metal2 in the channels
+# between the macros. Run 020's route stage left 154 um there on 13 nets, and run 019's ECO moved three
+# untouched time and set nets from a full Metal4 column onto 534 um of it, up to 215 um on one net. Each
+# gap between macro columns that holds no rows therefore gets a Metal2 obstruction, which binds both
+# routers and takes no pin away.
+proc block_metal2_between_macros {master_pattern} {
+  set block [ord::get_db_block]
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend columns [$box xMin] [list [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set spans {}
+  dict for {x boxes} $columns {
+    lappend spans [list $x [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]]
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set existing {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blocked 0
+  foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    set gap [list [lindex $left 2] [expr {max([lindex $left 1], [lindex $right 1])}] \
+      [lindex $right 0] [expr {min([lindex $left 3], [lindex $right 3])}]]
+    lassign $gap x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      continue
+    }
+    if {[list Metal2 {*}$gap] in $existing} {
+      incr blocked
+      continue
+    }
+    set rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr rows
+      }
+    }
+    if {$rows == 0} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] $x0 $y0 $x1 $y1
+      incr blocked
+    }
+  }
+  return $blocked
+}
+
 proc keep_metal2_out_of_channels {} {
   set core [[ord::get_db_block] getCoreArea]
   set side [ord::microns_to_dbu 80]
@@ -140,4 +193,6 @@ proc keep_metal2_out_of_channels {} {
     set_global_routing_region_adjustment [lmap value $box {ord::dbu_to_microns $value}] \
       -layer Metal2 -adjustment 1.0
   }
+  set blocked [expr {[block_metal2_between_macros twlane] + [block_metal2_between_macros RM_IHPSG13_1P_2048x64*]}]
+  utl::info FLW 951 "Metal2 blocked in $blocked macro channels without rows."
 }

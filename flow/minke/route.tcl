@@ -8,13 +8,19 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # BUS LAYERS
 # With BUS_LAYERS=1 in the environment, the stage keeps the long nets typed from its first global route to
 # the end of its antenna repair, takes Metal2 out of the lane array, the records row and their channels,
-# and buffers every signal pad on the core side. Without it the stage routes as the release build did.
+# gives Metal4 all of its tracks and buffers every signal pad on the core side. Without it the stage
+# routes as the release build did.
 set ::long_nets_held [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)}]
 source $::env(BLOCK_HOME)/long_nets.tcl
 set block [ord::get_db_block]
 
+# The typed nets run upright on Metal4 alone, and the columns at the lanes' pin edges and east of the
+# array overflow on it. The router's overflow repair then moves such runs onto Metal2 just outside the
+# lane array's Metal2 keep-out, whatever the net's range (run 020: Metal2 guides of 274 um on net13860
+# and 360 um on net13178), so Metal4 keeps all of its tracks.
 if {$::long_nets_held} {
   keep_metal2_out_of_channels
+  set_global_routing_layer_adjustment Metal4 0.0
 }
 
 # PAD BUFFERS
