@@ -198,3 +198,138 @@ firm placement, so the floorplan's database already gives the list.
 release, and its first line says so. It passed the comparison with ``flow/minke/bond_list.txt``,
 and the script fails on ``tests/cases/bond_list_swapped.txt``, a copy of that order with ``smp_frame`` and
 ``smp_valid`` swapped.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, in clusters of eight beside the logic of every unit.
+``flow/lib/spares.tcl`` creates them from each level's hook after global placement
+(``flow/twlane/place.tcl``, ``flow/minke/place.tcl``), once the scan chains are stitched. Resizing,
+the clock tree and detailed placement then run over them like any other cell, and detailed placement
+legalizes them beside their anchor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 1
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+
+Every input is tied low, so the flop is held in reset. The kit's fanout limit of 8 also holds on tie
+cells, so a cluster's 18 inputs take three ``sg13g2_tielo`` cells. The gates and tie cells are marked
+dont_touch. The flop is not, because the tree builder must connect its clock pin, which OpenROAD refuses
+on a dont_touch instance.
+
+The flop is clocked by the clock of the unit's nearest register, taken above any clock gate, so it is a
+sink of the tree like the unit's own registers. Its clock pin is not tied, since the timer would then find
+an unclocked register pin (check_setup) and ``flow/lib/abstract.tcl`` would give the lane a mean clock
+insertion of -INF for the top. A clocked spare flop also leaves the tree as it is when an ECO takes it.
+Spare flops are scan flops, so that an ECO can put one on a chain, but they join none. The floorplan check
+holds them off the chains, and it and ``scripts/scan_shift`` leave them out of the chain counts.
+
+Names
+~~~~~
+
+A spare is named ``spare_UNIT_CLUSTER_KIND_INDEX``, with UNIT the RTL instance path of its unit without
+the ``u_`` prefixes (``filter``, ``trip_out``, ``iq_path_loops``), CLUSTER the cluster's number in that
+unit and INDEX the cell's number of its kind in the cluster. Its tie cells are
+``spare_UNIT_CLUSTER_tielo_N``, driving the nets ``spare_UNIT_CLUSTER_tie_N``.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+A unit is an instance of the level's RTL with at least ten cells (in the top, the instances of
+``minke_core`` and, inside ``iq_path``, its own units). Smaller ones are synchronizer and clock mux
+wrappers and use the spares around them. Each level gets one cluster for each 800 logic cells (buffers and
+tie cells not counted), so that spares are about 1% of the logic, and at least one cluster for each unit.
+Every unit takes one at the middle of its cells. The rest go one at a time to the unit with the most cells
+farther than 150 um from every cluster, and a unit's clusters are spread over its cells by k-means, each on
+the cell nearest its centre.
+
+We measured the spares on the lane built with them (``make twlane-abstract`` at four threads, which then
+signed off with SIGNOFF PASS) and on the top placed with them from run 019's floorplan (``make
+minke-place`` at four threads). Distances run from each logic cell to the centre of the nearest cluster,
+after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - clusters
+     - spare cells
+     - tie cells
+     - share
+     - cells within 150 um
+     - farthest cell
+   * - ``twlane``
+     - 3,587
+     - 5
+     - 40
+     - 15
+     - 1.1%
+     - 99.4%
+     - 170 um
+   * - ``minke``
+     - 26,581
+     - 34
+     - 272
+     - 102
+     - 1.0%
+     - 79.4%
+     - 1,250 um
+
+The six lanes add 240 spare cells to the chip. In the lane, ``filter`` has two clusters on the lane's
+south side, one in each half, and ``mode``, ``regs`` and ``stamp`` one each. In the top, the history stations
+take four clusters along the north row, ``iq_loops`` three, and ``dir_torque`` and ``rec_capture`` two
+each. Every other unit has one, each bus station and ``trip_out`` included. Half of each unit's cells
+lie within 155 um of a cluster, except in the history stations (195 um), ``rec_capture`` (179 um),
+``ring_if`` (176 um) and ``request_station0`` (270 um). With the top's placement regions off, global
+placement spreads these along the north row, the strip and the west end. The cells farthest from any
+spare belong to ``rec_capture`` and ``rec_readout`` on the strip. 96.9% of the top's logic cells lie
+within 250 um of a cluster.
+
+Metal-only ECO with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that the spares can carry is made on the routed database (``6_final.odb`` of the level) in a
+script of its own, in a new flow variant, and leaves every cell where it is:
+
+1. Read the database, pick the spares nearest the logic to change by their names, and clear dont_touch
+   on each spare gate that the change reconnects (``$inst setDoNotTouch 0``), since OpenROAD refuses to
+   connect a pin of a dont_touch instance (ODB-0369).
+2. ``global_route -start_incremental``.
+3. Disconnect the spare's inputs from their tie net and connect its pins to the functional nets. A spare
+   flop is already on its unit's clock, so only D, Q and RESET_B change (SCD and SCE as well if it joins a
+   chain). It keeps its place in the tree.
+4. ``odb::dbWire_destroy`` on each net whose pins changed, tie nets included.
+5. ``global_route -end_incremental``, then ``detailed_route``.
+6. Write the result as ``6_1_fill.odb`` with its ``.sdc`` in the results of a new ``FLOW_VARIANT`` (not
+   ``eco`` or ``eco2``, which ``make minke-eco-rounds`` uses), then run ``make do-6_report do-gds`` for
+   that variant and, for the top, ``flow/minke/seal_fill.sh`` as ``make minke-eco`` does.
+
+The ECO's sign-off configuration can freeze the base layers and the placement against the database
+it started from. The clock tree is unchanged too, since no sink is added. A spare flop taken into the
+logic should also be renamed after its register and stitched into a chain, since the scan checks leave
+out anything named ``spare_*``.

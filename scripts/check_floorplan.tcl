@@ -398,11 +398,18 @@ proc chain_element {iterm} {
   return {}
 }
 
+# Spare flops (flow/lib/spares.tcl) stay off the chains, so that an ECO can take one without cutting a
+# chain. They are held to that below.
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master findMTerm SCD] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
     lappend scan_flops $inst
   } elseif {[string match sg13g2_df* [$master getName]]} {
     lappend plain_flops [$inst getName]
@@ -431,11 +438,16 @@ foreach {scan_in scan_out} [dict get $target chains] {
         lappend next $element
       }
     }
-    # A lane's chain is entered through the gate that opens it only in test mode.
+    # A lane's chain is entered through the gate that opens it only in test mode. The search does not
+    # pass through a lane: where the chain's last flop also feeds one, the lane's outputs lead on to
+    # the scan inputs of other lanes and showed a fork that the chain does not have.
     set level $loads
     for {set depth 0} {$depth < 3 && ![llength $next] && ![llength $ports]} {incr depth} {
       set next_level {}
       foreach iterm $level {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
         foreach output [signal_outputs [$iterm getInst]] {
           lassign [reached_loads [$output getNet]] more_loads more_ports
           foreach load $more_loads {
@@ -499,6 +511,14 @@ foreach inst $scan_flops {
   }
 }
 result [expr {![llength $missed]}] "chains" "[llength $missed] scan flops on no chain [lrange $missed 0 2]"
+
+set joined {}
+foreach inst $spare_flops {
+  if {[dict exists $on_chain [$inst getName]]} {
+    lappend joined [$inst getName]
+  }
+}
+result [expr {![llength $joined]}] "chains" "[llength $spare_flops] spare flops, [llength $joined] on a chain [lrange $joined 0 2]"
 
 # Every scan enable pin must be driven from the scan_en port. The trace follows up to 200 cells, because
 # repair strings the enable's buffers in chains of over 50 across the die.

@@ -4,6 +4,7 @@ if {[env_var_equals PLACEMENT_REGIONS 1]} {
 }
 
 source $::env(BLOCK_HOME)/scan.tcl
+source $::env(FLOW_LIB)/spares.tcl
 
 # TIE CELLS
 # The flow gives each constant load its own tie cell before the macros are placed, and global placement
@@ -47,9 +48,11 @@ utl::info FLW 943 "Moved $moved tie cells onto their loads."
 # lane 4 in chain 2 and lane 5 in chain 3. The top's flops go in front of them, dealt so that the four
 # chains come out as equal as the counts allow. Every chain ends inside a lane, never on a synchronizer.
 set block [ord::get_db_block]
+# The lane's spare flops are scan flops on no chain, so they are not counted.
 set lane_netlist [open $::env(LANE_VIEWS)/6_final.v]
-set lane_segment [regexp -all {\msg13g2_sdf\w*\s} [read $lane_netlist]]
+set lane_text [read $lane_netlist]
 close $lane_netlist
+set lane_segment [expr {[regexp -all {\msg13g2_sdf\w*\s} $lane_text] - [regexp -all {\msg13g2_sdf\w*\s+spare_} $lane_text]}]
 set lane_counts {2 2 1 1}
 
 # The scan data checks carry no condition on scan enable, so functional timing also sees every link of a
@@ -105,3 +108,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   scan_stitch_from [pad_core_net scan_in\[$chain\]] $flops
   utl::info FLW 921 "Scan chain $chain: [llength $flops] flops of the top, then lane segments of $lane_segment flops: [lindex $lane_counts $chain]."
 }
+
+# SPARE CELLS
+# Units are the instances of minke_core, and inside iq_path those of its own units.
+place_spare_cells {^u_core/(?:u_iq_path[.])?u_[a-z0-9_]+}
