@@ -176,6 +176,16 @@ Where each view comes from:
   and signed off with. The top's are written the same way, by ``flow/lib/abstract.tcl`` in one session for
   each corner, from the functional constraints and the flow's extraction, with derates and uncertainty
   left to the user.
+* The lane's LEF gives each signal pin its antenna areas, which ``flow/lib/abstract.tcl`` sums from the
+  cells on the pin's net inside the lane after ``write_abstract_lef``. An input pin carries the gate area
+  of the cells it feeds (one ``sg13g2_buf_1``, 0.1807 um2, or the two roots of the tree on ``clk``,
+  1.4508 um2) and the diffusion area of its own ``sg13g2_antennanp`` (2.0154 um2). An output pin carries
+  the diffusion area of its driver (0.7086 um2). The lane's route stage places each input's diode in a
+  row next to that buffer on the same Metal2 track, or beside it where those rows are full, so that the
+  two are joined no higher than the pin's layer and a wire of the top on any layer finds the gate already
+  protected. The top's antenna check and repair
+  therefore judge these nets like any other, and ``clk``, which has no diode, by its gate area. The
+  abstract gives no metal area for the lane's own wires behind the pins.
 * Both netlists are written from the final database and leave out the cells that are only physical.
 * The SPEF is sign-off's extraction of each level (``build/signoff/LEVEL/parasitics``, corners
   ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The latest sign-off run of each level

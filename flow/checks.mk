@@ -26,8 +26,8 @@ check-port-skew:
 check-bus-plan:
 	scripts/bus_plan --spef-dir build/signoff/minke/parasitics
 
-# The lane's abstract carries no antenna values, so the top's gates behind its pins are checked on the
-# GDS with the kit's antenna rules, a diode counted only from the layer that joins it.
+# Sign-off's antenna check counts a diode on any layer of the finished net, so both levels are checked on
+# the GDS with the kit's antenna rules, a diode counted only from the layer that joins it.
 check-antenna-strict:
 	scripts/antenna_strict build/twlane/results/ihp-sg13g2/twlane/base/6_final.gds twlane
 	scripts/antenna_strict $(or $(ANTENNA_GDS),build/minke/results/ihp-sg13g2/minke/$(or $(shell cat build/minke/eco_variant 2>/dev/null),base)/6_final_sealed.gds) minke

@@ -60,8 +60,8 @@ if {$::long_nets_held} {
 
 # LANE TO LANE NETS
 # A lane output that reaches other lanes runs across the array from the lane's own output cell, and with
-# the diodes below some of them reached a slew of 3.0 ns at the slow corner against 2.5 (run 008). Each
-# such net gets a buffer beside the driving pin.
+# a diode beside each lane pin that it reached, some of them had a slew of 3.0 ns at the slow corner
+# against 2.5 (run 008). Each such net gets a buffer beside the driving pin.
 set block [ord::get_db_block]
 set lane_buffers 0
 foreach inst [$block getInsts] {
@@ -90,49 +90,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 945 "Buffered $lane_buffers lane outputs that reach other lanes."
 
-# LANE PINS
-# The lane's abstract carries no antenna values, so the antenna check can't see the gates behind its pins.
-# A diode goes beside each lane input, and beside each gate that a lane output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set ::lane_diodes 0
-
-proc add_lane_diode {block master net x y} {
-  set diode [odb::dbInst_create $block $master "lane_diode_$::lane_diodes"]
-  incr ::lane_diodes
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "twlane"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$inst getBBox] getBox] x y
-      }
-      add_lane_diode $block $diode_master $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        set sink_inst [$sink getInst]
-        if {$sink_inst eq $inst || ![$sink isInputSignal] || [[$sink_inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$sink_inst getLocation] x y
-        add_lane_diode $block $diode_master $net $x $y
-      }
-    }
-  }
-}
-utl::info FLW 940 "Placed $::lane_diodes diodes at lane pins."
-
+# LEGALIZATION
+# No diode is placed beside the lanes. Their abstract carries each pin's gate and diffusion areas, and
+# every lane input has its own diode inside the lane, so the antenna repair judges these nets like any other.
 global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

@@ -56,5 +56,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/route.tcl
 # Decap cells break the Metal1 spacing rule beside routed wires, so the rows are filled with fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
