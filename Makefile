@@ -5,8 +5,11 @@ BLOCKS := twlane minke
 # Fixed so that placement and repair repeat from run to run.
 NUM_CORES := 8
 
-# The top's bus-layer measures (flow/minke/config.mk); the switch is part of every stage's hash.
+# The top's bus-layer measures and placement fences (flow/minke/config.mk). The first switch is part of
+# every stage's hash, the second of the top's.
 export BUS_LAYERS ?= 1
+export PLACEMENT_REGIONS ?= 0
+minke_switches := PLACEMENT_REGIONS=$(PLACEMENT_REGIONS)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -28,8 +31,8 @@ help:
 # STAGES
 # A stage runs again when the content of its inputs changes, not their dates: the block's config.mk, the
 # files that the stage's flow variables name, the library and block files that those source, the
-# BUS_LAYERS switch and the stamp of the stage before. The stamp holds the hash of all of these and is
-# written only when the stage has finished.
+# BUS_LAYERS switch (and PLACEMENT_REGIONS for the top) and the stamp of the stage before. The stamp holds
+# the hash of all of these and is written only when the stage has finished.
 synth_files := VERILOG_FILES SDC_FILE
 floorplan_files := PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS FOOTPRINT_TCL MAKE_TRACKS \
                    FASTROUTE_TCL MACRO_PLACEMENT MACRO_PLACEMENT_TCL PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL \
@@ -91,7 +94,7 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	  | sed 's/^[A-Z_]*://' | tr ' ' '\n' | grep . | sort -u); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files /dev/null | $(sourced_files)); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files $$$$library /dev/null | $(sourced_files)); \
-	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
+	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)$(if $($(1)_switches), $($(1)_switches))) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
 	  $(if $($(2)_after),$(stamps)/$($(2)_after)) | sha256sum | cut -c1-64); \
 	if [ "$$$$hash" = "$$$$(cat $(stamps)/$(2) 2>/dev/null)" ] && [ -e $(results)/$($(2)_output) ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \

@@ -5,7 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each finding below comes with the case that fails, and was fixed in the plan before
 the RTL was written. A second reading of the plan against the requirements added S1 to S5. The B rows come
 from a reading of the revised floorplan and bus plan before its first run, given only the requirements and the
-plan. The last column names the testbench run (``+test=NAME``) or the flow run that shows the fix.
+plan. The C rows come from a reading of the revised placement-region scheme (every cell that a later step
+adds on a fenced unit's net joins that unit's group before legalization) against the requirements and the
+plan, before any full run with it, on the databases of its first trial build. That scheme is not yet in
+the release flow, so the fix column of a C row is the fix to make and the last column the check that will
+show it. The last column names the testbench run (``+test=NAME``) or the flow run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +270,74 @@ plan. The last column names the testbench run (``+test=NAME``) or the flow run t
      - Describe read station 0 as in the east half beside ``rec_capture``, and the run 010 station as in the
        mouth of the record channel.
      - plan Long buses (record read stations), The routed chip against the plan
+   * - C1
+     - Members are placed in their fence by their rank along each axis, each unit by itself, so two
+       fenced units no longer face each other. The 226 set-buffer nets from set assembly to
+       ``set_cdc``, whose fences are 30 um apart, have a median length of 319 um against 33 um
+       unfenced (run 020), and the nets that span two or more fences total 742,830 um at global
+       route against 192,566 um.
+     - high
+     - Mirror each fence's layout where that shortens its wire to the other units, or carry the
+       global placement's layout onto the fence by a shift and scale before spreading it.
+     - wire per pair of fences after ``regions.tcl`` against the unfenced global placement, at most
+       1.5 times for neighbours
+   * - C2
+     - Ranking x and y apart does not fill a fence evenly. Bins of 20 um by five rows reach 800% in
+       ``iq_path`` (94 over 100%, 93 under 5%), and legalization pulls the unit apart: the path from
+       ``convert_low[0]`` to ``convert_high[22]`` grows from 400 um of wire after the mapping to
+       3,044 um at global route (655 um unfenced) and misses setup by 1.08 ns, where run 020 had
+       +3.30 ns.
+     - high
+     - Spread the members by recursive bisection, balancing cell area against each part's rows. Done
+       in trial 2 (plan, Placement regions): every bin of ``iq_path`` holds cells, one in twenty is
+       past 64%, and the chain runs 1.36 mm after the place stage.
+     - largest bin density after ``regions.tcl`` (70% or less), and wire inside each fence from
+       global placement to global route (5% or less)
+   * - C3
+     - Spare clusters are placed after the fences, and 370 of 374 spare cells land inside one. Only
+       the flop and what reaches it join a group, so 211 spares are pushed to a fence edge, up to
+       273 um from their cluster.
+     - medium
+     - Put every cell of a cluster into the group of the region that holds its anchor.
+     - floorplan check: each spare within 20 um of its cluster's anchor after placement
+   * - C4
+     - ``repair_antennas`` legalizes its diodes by itself, outside the wrapped detailed placement,
+       so a diode at a fenced gate is moved out of the fence: a median of 27.9 um from its gate, up
+       to 220 um, against 5.0 um at unfenced gates.
+     - medium
+     - After each antenna repair, put each new diode into its gate's group beside the gate and
+       legalize again.
+     - diode to gate distance at fenced gates no worse than elsewhere, and
+       ``scripts/antenna_strict``
+   * - C5
+     - A new cell that lands in a fence whose members it does not serve is moved out after repair
+       has sized it, up to 439 um, and no setup repair follows the last legalization of the hold
+       rounds.
+     - medium
+     - Let such a cell join while the fence stays under its density limit, or move it to the nearest
+       point outside before legalizing and repair setup after the last legalization.
+     - largest move of each legalization (50 um or less), and slow setup after the hold rounds
+   * - C6
+     - The fences are sized for their members alone. With the cells that join later, 15 of the 28
+       fences are over 55% of their rows at global route, ``time_station`` at 82% against its
+       planned 49%.
+     - medium
+     - Size each fence from its group's area at global route, and widen the stations in the channel
+       column.
+     - floorplan check: group area over fence area after placement and after global route, against a
+       stated limit
+   * - C7
+     - The floorplan check's region item judges cells by their names and skips every buffer and
+       delay cell, so a legal result can fail (a joined cell of another unit's group) and a bad one
+       pass (a cell in no group inside a fence, a split spare cluster, a fence at 82%).
+     - low
+     - Judge by the database's groups: every member wholly inside its region, every other placed
+       cell outside all regions, fill and taps aside.
+     - the region item, seen to fail on a database with one member and one other cell moved across a
+       fence edge
+   * - C8
+     - The region switch is hashed into every top stage, so turning it over reruns synthesis and the
+       floorplan, which do not read it.
+     - low
+     - Hash it from the global placement stage on.
+     - stage stamps: synthesis reads its inputs unchanged

@@ -424,31 +424,205 @@ Placement regions
 
 Global placement does not keep the bands by itself (run 010 placed ``smp_rx`` and ``set_cdc`` in the
 logic band), so every strip unit, every bus station and the units at the far ends of the long single-bit
-nets are bound to a rectangle of rows before global placement. Each region is an exclusive fence, and no
-other cell is placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names
-that each one takes, and the CI floorplan check holds every such instance inside its rectangle.
+nets are bound to a rectangle of rows. Each region is an exclusive fence, and no cell outside its group is
+placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names that each one
+takes, and the CI floorplan check holds every such instance inside its rectangle. The fences are off by
+default (``PLACEMENT_REGIONS`` = 0, the flow of the release runs), and ``PLACEMENT_REGIONS=1`` turns the
+scheme below on. It stays off until setup at global routing keeps the margin that the trials below miss.
 
-The fences are not applied in the release run (``PLACEMENT_REGIONS`` = 0 in the top's flow settings).
-With the fences of run 013, the repair after the tree left 159 endpoints failing setup, and the tree
-step's legalization failed (DPL-0036) on repair buffers that repair had placed inside the ``iq_path``
-fence, which no non-member cell may occupy. Until repair and the tree put their new cells into the group of
-the unit they serve, and the fenced units' paths to the rest of the logic are budgeted, the routed chip
-does not keep the regions, and the lengths below are not kept either.
+We checked on a small netlist how the installed OpenROAD treats the three region types of the database
+(EXCLUSIVE, INCLUSIVE and SUGGESTED). Global placement and detailed placement treat all three alike: a
+group's members are placed inside its rectangle and every cell in no group is kept out of it. The
+resizer (``repair_design``, ``repair_timing``, ``insert_buffer``) and the tree builder give the cells
+that they add no group and put them where the net wants them, often inside a fence, and the next
+legalization then moves them out to the fence edge. No region type admits such a cell, so the flow puts
+the new cells into the groups instead:
 
-The buffers and delay cells that repair, hold fixing and the clock tree add later join no region, so they
-are placed outside every fence. A buffer on a net inside a fenced unit therefore lands at the fence edge,
-and its wire runs out to it and back in, which costs a few tens of microns and one more via stack on that
-net. The fences are sized for at most about 55% of their rows, so that resizing inside the unit still
+* Global placement runs without the fences, and ``regions.tcl`` then takes each region's members by
+  their names, adds the gates that synthesis named and that serve mainly another region's members
+  (below), and moves the members onto their rectangle. The members are cut into two halves of equal cell
+  area across the longer side of the rectangle, in the order that global placement gave them, the
+  rectangle is cut in the same ratio, and each half is cut again in the same way. The members therefore
+  fill the rectangle evenly, each beside the cells it was placed beside. With the fences present, global
+  placement failed three ways: it counts every placement blockage against each fence (the channel
+  blockages made ``iq_path`` 154% full, GPL-0301), without them it diverged in the small station fences
+  (GPL-0305), and its timing-driven repair read the fenced cells at the origin (RSZ-2008). Its
+  timing-driven repair is undone after each round (``GPL_KEEP_OVERFLOW`` = 0), since the buffers that it
+  would keep stay behind when the units move.
+* A gate that synthesis named (``_1512_``) carries only the name of its module, so the patterns give
+  the hold multiplexers of a history macro's station to ``iq_path``. Such a gate joins another region
+  when that region holds more than half of the members on its nets, each net counted by the share of
+  its other pins, and nets with more than 20 pins are left out. A gate between two regions stays with its
+  own. In trial 2 (below) 280 gates joined the four history stations this way, and the CI floorplan check
+  holds such a gate to the rectangle of the group that it joined.
+* Before every legalization from the place stage on (the place stage's, the tree's, the global route
+  stage's, each hold-fix round's and the ECO's), ``region_groups.tcl`` puts each cell in no group whose
+  centre lies inside a fence and that shares a net with a member, directly or through other such cells,
+  into that fence's group, and moves it wholly inside the fence. It wraps ``detailed_placement``, so that
+  the flow's own calls after repair and after the tree do it too. A cell inside a fence that serves none
+  of its members is still moved out.
+
+Trial builds
+^^^^^^^^^^^^
+
+Two trial builds of the top ran this scheme from synthesis to global routing at four threads, without
+detailed routing, and are compared below with run 019 (and with run 020 for the route stage), whose flow
+had the fences off.
+
+* Trial 1 was built on commit 2f797e5. It mapped each region's members by their rank along
+  each axis apart, took every gate by its name alone, and kept ``time_base`` in a fence from y 1,800 to
+  2,408. Its place stage ran before new members were moved wholly inside their fence, and its tree and
+  global route ran outside the stage stamps.
+* Trial 2 was built on commit 1a497a3 with that commit's lane (input diodes and spare cells), with the
+  scheme's files of the commit that adds this section (as described above) and the regions of the table
+  below. Its place and tree stages ran through
+  ``make minke-cts``, and its global route and the three hold rounds ran as the route stage runs them,
+  stopping before detailed routing.
+
+Trial 1 missed at global routing, and reading its placement gave these causes:
+
+* The half-perimeter wire length (HPWL) of the placed top grew 34% over run 019 (2.67 to 3.59 m), and
+  half of that (0.46 m) lay on nets driven from ``u_history``. Its read-hold multiplexers have synthesis
+  names, so they sat in the ``iq_path`` fence up to 2 mm from the station flops that they feed (net
+  ``_0081_``, 3 um in run 019 and 2,040 um in trial 1). In trial 2, 280 such gates joined the four
+  history stations, and the nets driven from ``u_history`` came to 0.41 m (0.32 m in run 019).
+* Ranks along each axis apart keep each axis even but not the area. In trial 1, 7% of the 20 um bins of
+  ``iq_path`` stayed empty and one in twenty was filled past 116%, so legalization spread the full bins
+  and drew out the paths through them. A carry chain of the loop unit (``convert_low[0]`` to
+  ``convert_high[22]``) ran 0.79 mm from cell to cell in run 019, 0.86 mm after the mapping,
+  1.93 mm after the place stage and 2.90 mm after the tree, and it was the worst path at global routing
+  (-1.51 ns before that stage's repair). With the cuts of trial 2 every bin holds cells, one in twenty is
+  filled past 64%, and the same chain ran 1.08 mm after the mapping and 1.36 mm after the place stage.
+* The ``time_base`` fence of 266 x 608 um held the unit at 31%, against 709 x 84 um in free placement,
+  and 72 of its endpoints failed setup at the placed top (worst -1.95 ns, at the divider's
+  ``quotient[14]``). The fence now ends at the history band (y 2,162) and holds the unit at 51%, and no
+  endpoint of it failed at the placed top in trial 2.
+* The place stage's repair found far more violations than in run 019 because global placement's own
+  repair is undone in the fenced flow, so the buffers that run 019 added during global placement (3,912)
+  are added in the place stage instead. Both flows added about the same number in all (4,220 in run 019,
+  4,361 in trial 1, 4,199 in trial 2).
+
+Two effects seen on earlier trial placements decided other details:
+
+* A mapping that is linear over the span of each unit's members, as in run 013, let a few far members
+  squeeze the rest into a corner (the middle 80% of ``iq_path`` took 150 of its 739 um), and
+  legalization then moved the cells 90 um on average and nearly doubled the wire length.
+* A new member that reaches over its fence's edge makes detailed placement place its whole group again.
+  After the tree, a few wide clock buffers at the edges of ``iq_path``, ``time_base``, ``rec_readout`` and
+  set assembly moved those units by 53 to 105 um on average (wire length +71%). Moved wholly inside, the
+  same legalization moved cells 3.0 um on average (+3%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 019 (route stage: run 020)
+     - trial 1
+     - trial 2
+   * - floorplan check on the placed top
+     - 28 region items fail
+     - 78 of 78 items pass
+     - 79 of 79 items pass
+   * - buffers added in global placement, then in the place stage's repair
+     - 3,912, then 308
+     - none, then 4,361
+     - none, then 4,199
+   * - legalization after repair: mean move, HPWL
+     - 5.6 um, +6%
+     - 10.4 um, +9%
+     - 6.6 um, +4%
+   * - HPWL of the placed top (all nets)
+     - 2.67 m
+     - 3.59 m
+     - 3.24 m
+   * - setup at the placed top (slow, ideal clocks): worst, endpoints
+     - -2.726 ns, 17 (``rd_data``)
+     - -3.311 ns, 89 (72 in ``time_base``)
+     - -3.380 ns, 17 (``rd_data``)
+   * - legalization after the tree: mean move, HPWL
+     - 0.8 um, +1%
+     - 3.0 um, +3%
+     - 1.4 um, +1.5%
+   * - setup after the tree's repair (both corners): worst, endpoints
+     - -3.831 ns, 17 (``rd_data``)
+     - -3.727 ns, 17 (``rd_data``)
+     - -3.780 ns, 17 (``rd_data``)
+   * - global route: wire length, overflow
+     - 4,040,114 um, 0
+     - 5,336,395 um, 0
+     - 4,468,881 um, 0
+   * - setup at global route (slow), before and after its repair
+     - no violation
+     - -1.326 ns on 41 endpoints, then -0.036 ns on 1
+     - -0.867 ns on 66 endpoints (``time_base``), then +0.051 ns
+   * - setup at the end of the global route step, after its antenna repair (slow)
+     - +1.12 ns
+     - -1.63 ns (TNS -4.98 ns)
+     - +0.049 ns (TNS 0)
+   * - hold at fast after the functional hold round
+     - +0.10 ns, 4 delay cells
+     - +0.05 ns, 23 delay cells
+     - +0.10 ns, 12 delay cells
+   * - hold in the shift rounds, slow then fast, as each round reports it
+     - +0.10 ns, then +0.10 ns
+     - not run to the end
+     - -0.17 ns, then +0.07 ns
+   * - setup after the three hold rounds (slow): worst, endpoints under 0.5 ns
+     - +1.12 ns, none
+     - not run to the end
+     - +0.049 ns, 44 (30 in ``time_base``, 14 in ``iq_path``)
+   * - bus plan lengths at the globally routed top (``scripts/bus_plan``, lengths only)
+     - 3 of 23 rows over: sample word 1.75 mm (plan 1.34), record write 2.85 (2.74), register taps at
+       the lanes 1.89 (1.61)
+     - every row within
+     - every row within
+
+The 17 readout port endpoints fail at the placed top and after the tree in every build. At the placed
+top the clocks are ideal, and after the tree the readout clock takes both corners' latencies in that
+session.
+The bus-plan lengths were read with ``scripts/bus_plan`` on each build's database after the global
+route step, with the plan's rule on segment slack left out, since that database has neither routing
+nor parasitics. Its layer figures therefore fail on every row and are not counted.
+
+Trial 2 keeps every region and every planned length, routes without overflow with 11% more global-route
+wire than run 020 (trial 1: 32%), and its setup at the slow corner stays at +0.05 ns through the three
+hold rounds. It is not ready for a full run. Setup at global routing misses the margin that the detailed
+route and the ECO need: the divider of ``time_base`` (``interval`` to ``remainder``) reaches the stage
+at -0.87 ns, and the stage's repair stops at +0.05 ns, where run 020 had +1.12 ns without repair. After
+that repair the path takes 9.78 ns through 40 gates with 1.08 pF of load, 11 of them buffers of the
+place stage's repair. The worst path to the same register in run 020 took 7.81 ns through 43 gates
+with 0.78 pF, 4 of them buffers that global placement's repair had added and placed around. In the
+fenced flow the place stage's repair is the first to buffer the unit, after it has been moved, and it
+does not look at slack. The fence also folds the unit: the middle 80% of its cells span 208 x 269 um
+in trial 2 against 710 x 83 um in run 020, where global placement laid it out as a strip through
+``iq_path``, and the path runs 1.17 mm from cell to cell against 0.80 mm. A flat fence of the free
+layout's shape beside ``iq_path`` has not been tried. Run once more from trial 2's tree with the
+stage's repair asked for a margin of 0.5 ns (``SETUP_SLACK_MARGIN``, which the flow does not set), the
+global route step resized 12 gates, added no buffer and ended at +0.62 ns, which it kept through the
+three hold rounds.
+
+Two smaller misses are open as well:
+
+* The shift round at the slow corner reported -0.17 ns of hold at its end, after its last legalization
+  had moved 20 cells out of the fences. Read again from the written database in a new session, hold is
+  +0.22 ns in that mode and corner, +0.07 ns in shift at fast and +0.10 ns in the functional mode at fast.
+* The readout port registers are members of ``rec_readout`` and lie where the cuts put them, 0.61 mm of
+  wire from their pads (0.06 mm in run 020). Their load is 0.15 pF, and the port misses setup at the
+  placed top by 0.65 ns more than in run 019 under ideal clocks. A region of pad rows like that of the
+  capture registers would hold them at their pads.
+
+The fences are sized for at most about 55% of their rows, so that resizing inside the unit still
 fits, and no fence closes a column of rows. The first placement with regions packed set assembly,
 ``set_cdc``, ``rec_capture`` and ``time_base`` at 55% into small boxes where the buses converge, and its
 global route overflowed by 6,291 at the strip centre (x 1,750 to 2,250, y 250 to 500) and around
 ``time_base`` (x 2,000 to 2,500, y 2,000 to 2,500). The strip units are therefore spread along the strip
-at 19 to 36%, with 30 um between their fences for the buffers that join no region, and ``time_base``
-reaches down the channel column to y 1,800 at 30%. The strip units stop one row below the record read
-registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430. With the gaps, the free rows at
-y 340 to 348 east of x 2,005 and at y 525 to 537 between the read registers, it takes the clock leaf
-buffers of the strip flops and the hold and repeater buffers of the hops between the strip units.
-``time_base`` leaves the rows of the north gap to its west (x 1,990 to 2,085) and of the channel column
+at 19 to 36%, with 30 um between their fences for the buffers that join no region. ``time_base`` fills
+the channel column and the west edge of the iq_path side from y 1,800 up to the history band at 51%,
+below the north gap where the history, trip and clock nets meet. The strip units stop one row below the
+record read registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430. With the gaps, the
+free rows at y 340 to 348 east of x 2,005 and at y 525 to 537 between the read registers, it takes the
+clock leaf buffers of the strip flops and the hold and repeater buffers of the hops between the strip
+units. ``time_base`` leaves the rows of the north gap (apart from ``trip_out``) and of the channel column
 below y 1,800 free, and ``iq_path`` has free rows on all four sides.
 
 Outside the macros and their halos the floorplan database has rows in these areas (die coordinates, um):
@@ -609,9 +783,9 @@ the frozen RTL, in which every flop is already a scan flop and the macros' tie c
    * - time_base
      - ``time_base``
      - 2,085 to 2,351
-     - 1,800 to 2,408
+     - 1,800 to 2,162
      - 49,067
-     - 30%
+     - 51%
    * - trip_out
      - ``trip_out``
      - 1,990 to 2,351
@@ -656,14 +830,16 @@ Notes on the regions:
   drives all four macros. ``history_request`` between the pairs takes the request registers of either
   pair and holds both at 43% should a later synthesis keep them, so the request path has one station and
   one region either way. Each macro's station region also takes the macro's 211 tie cells, which belong
-  next to its pins.
+  next to its pins, and the station's synthesis-named gates (its read-hold multiplexers among them),
+  which bring it to 58 to 60% of its rows (trial 2).
 * ``rec_readout`` stays clear of the readout clock's root cells, which the flow fixes in front of the
   ``rd_clk`` pad, and ``register_hub`` stays clear of the ring clock's root at the west edge.
 * ``iq_path`` sits on the iq_path side between ``time_base`` and ``register_east``. Its region holds
   ``dir_torque`` (``u_iq_path.u_torque``) with the other units, apart from the history stations.
   ``dir_torque`` takes DIR_PICKUP and the supervision settings from the register block of ``iq_path``
   (``u_iq_path.u_registers``), which is served by register station 2.
-* The clock and reset cells and the buffers that repair and the clock tree add are not fenced.
+* The clock and reset cells are not fenced. The buffers that repair and the clock tree add join a fence
+  only where they land inside it on one of its nets.
 
 Long buses
 ----------

@@ -168,7 +168,8 @@ if {![llength $macros]} {
 
 # PLACEMENT REGIONS
 # Every instance that a line of the block's regions.txt names lies wholly inside that line's rectangle.
-# Buffers and delay cells that repair and the clock tree add join no region and are left out.
+# Buffers and delay cells that repair and the clock tree add are left out. A gate that synthesis named
+# (_1512_) may have followed its neighbours into another region's group, and is held to that one.
 set regions_file [file dirname $::env(DESIGN_CONFIG)]/regions.txt
 if {![file exists $regions_file]} {
   puts "pass  regions: $design plans none (no [file tail $regions_file])"
@@ -195,9 +196,14 @@ if {![file exists $regions_file]} {
       continue
     }
     set plain [string map {\\ ""} [$inst getName]]
+    set group [$inst getGroup]
+    set held ""
+    if {$group ne "NULL" && [regexp {/_[0-9]+_$} $plain]} {
+      set held [$group getName]
+    }
     foreach entry $regions {
       lassign $entry name pattern box
-      if {![regexp $pattern $plain]} {
+      if {$held ne "" ? $name ne $held : ![regexp $pattern $plain]} {
         continue
       }
       incr members($name)

@@ -95,11 +95,19 @@ export DONT_BUFFER_PORTS = 1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.55
-# The fences of regions.txt stay off: with them, the tree step's legalization failed on repair buffers
-# that repair had put inside the iq_path fence (DPL-0036), and setup after the tree fell to 159 failing
-# endpoints (run 013).
+# The fences of regions.txt are off unless PLACEMENT_REGIONS=1 is given. With them, global placement runs
+# free, and regions.tcl then moves each fence's members onto it. Every legalization from the place stage
+# on first puts the cells that repair and the tree have added inside a fence into its group
+# (region_groups.tcl). Global placement's timing-driven repair is undone after each round, because the
+# buffers that it kept would stay behind when the units move. The place stage's own repair follows.
+# They stay off because setup at the end of global routing was only +0.05 ns with them (trial 2 in
+# doc/plan.rst, Placement regions), against +1.12 ns without.
 export PLACEMENT_REGIONS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_HOME)/region_groups.tcl
+ifeq ($(PLACEMENT_REGIONS),1)
+export GPL_KEEP_OVERFLOW = 0
+endif
 # The lane array and the macro rows leave wide areas without rows, so a repair buffer that lands inside
 # one may be 400 um from the nearest site. The limits are in microns.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 800}
@@ -108,6 +116,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 800}
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_HOME)/region_groups.tcl
 export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
 
 # ROUTING AND FINISH

@@ -28,6 +28,7 @@ if {!$bus_layers} {
   source $::env(FASTROUTE_TCL)
 }
 source $::env(BLOCK_HOME)/long_nets.tcl
+source $::env(BLOCK_HOME)/region_groups.tcl
 if {$bus_layers} {
   keep_metal2_out_of_channels
   type_antenna_repair

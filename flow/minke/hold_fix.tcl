@@ -17,6 +17,7 @@ if {[info exists ::env(HOLD_FIX_SDC)]} {
   set sdc_files $::env(FLOW_SDC)
 }
 source $::env(BLOCK_HOME)/long_nets.tcl
+source $::env(BLOCK_HOME)/region_groups.tcl
 set prefix [expr {[info exists ::env(HOLD_FIX_SDC)] ? "shift_hold_delay" : "hold_delay"}]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # routes as the release build did.
 set ::long_nets_held [expr {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)}]
 source $::env(BLOCK_HOME)/long_nets.tcl
+source $::env(BLOCK_HOME)/region_groups.tcl
 set block [ord::get_db_block]
 
 # The typed nets run upright on Metal4 alone, and the columns at the lanes' pin edges and east of the
