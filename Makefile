@@ -6,10 +6,12 @@ BLOCKS := twlane minke
 NUM_CORES := 8
 
 # The top's bus-layer measures and placement fences (flow/minke/config.mk). The first switch is part of
-# every stage's hash, the second of the top's.
+# every stage's hash, the second of the top's from global placement on, since synthesis and the
+# floorplan do not read it.
 export BUS_LAYERS ?= 1
 export PLACEMENT_REGIONS ?= 0
 minke_switches := PLACEMENT_REGIONS=$(PLACEMENT_REGIONS)
+minke_switch_stages := global_place place cts route final abstract
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -94,7 +96,7 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	  | sed 's/^[A-Z_]*://' | tr ' ' '\n' | grep . | sort -u); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files /dev/null | $(sourced_files)); \
 	library=$$$$(grep -hoE '(FLOW_LIB|BLOCK_HOME)\)/[a-z_]*\.(tcl|sdc)' $$$$files $$$$library /dev/null | $(sourced_files)); \
-	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)$(if $($(1)_switches), $($(1)_switches))) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
+	hash=$$$$(cat flow/$(1)/config.mk <(echo BUS_LAYERS=$(BUS_LAYERS)$(if $(filter $(2),$($(1)_switch_stages)), $($(1)_switches))) $$$$files $$$$library $($(2)_scripts) $($(1)_$(2)_scripts) \
 	  $(if $($(2)_after),$(stamps)/$($(2)_after)) | sha256sum | cut -c1-64); \
 	if [ "$$$$hash" = "$$$$(cat $(stamps)/$(2) 2>/dev/null)" ] && [ -e $(results)/$($(2)_output) ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
@@ -126,7 +128,12 @@ minke_cts_scripts = $(lane_views)/twlane_slow.latency
 # divider at the fast corner too, and hold repair pads paths that need nothing. Two more rounds repair
 # hold in shift, at the slow and the fast corner, from the shift constraints alone.
 hold_fix = $(call orfs,minke) run RUN_SCRIPT=$(CURDIR)/flow/minke/hold_fix.tcl
-minke_route_command = $(call orfs,minke) CORNERS=slow do-5_1_grt && \
+
+# The fenced flow undoes global placement's timing-driven repair, and its global route's repair stopped at
+# +0.05 ns (trial 2 in doc/plan.rst, Placement regions). Asked for a margin of 0.5 ns, the same repair
+# resized 12 gates and ended at +0.62 ns, so that stage gets the margin when the fences are on.
+grt_margin = $(if $(filter 1,$(PLACEMENT_REGIONS)),SETUP_SLACK_MARGIN=0.5)
+minke_route_command = $(call orfs,minke) CORNERS=slow $(grt_margin) do-5_1_grt && \
   $(hold_fix) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fix && \
   $(hold_fix) CORNERS=slow HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_slow && \
   $(hold_fix) CORNERS=fast HOLD_FIX_SDC=$(CURDIR)/flow/minke/shift.sdc RUN_LOG_NAME_STEM=5_1_hold_fix_shift_fast && \

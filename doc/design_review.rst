@@ -298,7 +298,10 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
        the flop and what reaches it join a group, so 211 spares are pushed to a fence edge, up to
        273 um from their cluster.
      - medium
-     - Put every cell of a cluster into the group of the region that holds its anchor.
+     - Put every cell of a cluster into the group of the region that holds its anchor. Done in
+       trial 3 (plan, Placement regions): all 34 clusters joined their fence, and after the place
+       stage 1 of the 374 spare cells lies just over 20 um from its anchor (160 in trial 2). The
+       floorplan check does not hold spares yet.
      - floorplan check: each spare within 20 um of its cluster's anchor after placement
    * - C4
      - ``repair_antennas`` legalizes its diodes by itself, outside the wrapped detailed placement,
@@ -339,5 +342,7 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
      - The region switch is hashed into every top stage, so turning it over reruns synthesis and the
        floorplan, which do not read it.
      - low
-     - Hash it from the global placement stage on.
+     - Hash it from the global placement stage on. Done: after trial 3 had run with
+       ``PLACEMENT_REGIONS=1``, ``make minke-floorplan PLACEMENT_REGIONS=0`` found synthesis and the
+       floorplan unchanged, and the trial's later stages were unchanged with the switch at 1.
      - stage stamps: synthesis reads its inputs unchanged

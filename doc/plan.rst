@@ -411,8 +411,8 @@ The core is arranged in four horizontal bands from south to north.
 * The logic band holds the six lanes as a 3 x 2 array west of the channel, voltage lanes 0 to 2 in the
   upper row and current lanes 3 to 5 below, so that group neighbours sit side by side and partners one
   above the other. The incremental-quantity path ``iq_path``, which contains ``dir_torque``, lies east of
-  the channel, ``reg_hub`` and ``ring_if`` at the west end, ``time_base`` and ``trip_out`` at the north
-  middle.
+  the channel, ``reg_hub`` and ``ring_if`` at the west end, ``time_base`` in a strip across the
+  incremental-quantity path and ``trip_out`` at the north middle.
 * The history row along the north edge holds the four 512x64 macros in R0 (MY for mirrored partners),
   whose pins are on their bottom edge and face the band, as two pairs with a gap in the middle through
   which the clock, reset, PPS and trip pads reach the band.
@@ -428,7 +428,8 @@ nets are bound to a rectangle of rows. Each region is an exclusive fence, and no
 placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names that each one
 takes, and the CI floorplan check holds every such instance inside its rectangle. The fences are off by
 default (``PLACEMENT_REGIONS`` = 0, the flow of the release runs), and ``PLACEMENT_REGIONS=1`` turns the
-scheme below on. It stays off until setup at global routing keeps the margin that the trials below miss.
+scheme below on. It stays off until a full run with the fences confirms what trial 3 below reached at
+global routing.
 
 We checked on a small netlist how the installed OpenROAD treats the three region types of the database
 (EXCLUSIVE, INCLUSIVE and SUGGESTED). Global placement and detailed placement treat all three alike: a
@@ -465,7 +466,7 @@ the new cells into the groups instead:
 Trial builds
 ^^^^^^^^^^^^
 
-Two trial builds of the top ran this scheme from synthesis to global routing at four threads, without
+Three trial builds of the top ran this scheme from synthesis to global routing at four threads, without
 detailed routing, and are compared below with run 019 (and with run 020 for the route stage), whose flow
 had the fences off.
 
@@ -478,6 +479,11 @@ had the fences off.
   below. Its place and tree stages ran through
   ``make minke-cts``, and its global route and the three hold rounds ran as the route stage runs them,
   stopping before detailed routing.
+* Trial 3 was built on commit 85efd13 with the bands of the iq_path side and the readout port region of
+  the table below, spare clusters that join the fence holding their anchor (``place.tcl``), and the
+  global route's setup repair asked for a margin of 0.5 ns. Its stages up to the tree ran through
+  ``make minke-cts PLACEMENT_REGIONS=1``, and its global route and the three hold rounds ran as in
+  trial 2.
 
 Trial 1 missed at global routing, and reading its placement gave these causes:
 
@@ -519,61 +525,91 @@ Two effects seen on earlier trial placements decided other details:
      - run 019 (route stage: run 020)
      - trial 1
      - trial 2
+     - trial 3
    * - floorplan check on the placed top
      - 28 region items fail
      - 78 of 78 items pass
      - 79 of 79 items pass
+     - 82 of 82 items pass
    * - buffers added in global placement, then in the place stage's repair
      - 3,912, then 308
      - none, then 4,361
      - none, then 4,199
+     - none, then 4,207
    * - legalization after repair: mean move, HPWL
      - 5.6 um, +6%
      - 10.4 um, +9%
      - 6.6 um, +4%
+     - 6.2 um, +4%
    * - HPWL of the placed top (all nets)
      - 2.67 m
      - 3.59 m
      - 3.24 m
-   * - setup at the placed top (slow, ideal clocks): worst, endpoints
-     - -2.726 ns, 17 (``rd_data``)
-     - -3.311 ns, 89 (72 in ``time_base``)
-     - -3.380 ns, 17 (``rd_data``)
+     - 3.28 m
+   * - middle 80% of ``time_base`` at the placed top
+     - 710 x 83 um (run 020)
+     - not measured
+     - 208 x 269 um
+     - 668 x 87 um
+   * - readout port registers from their pads' centres at the placed top: mean, largest
+     - 22 um, 34 um
+     - not measured
+     - 283 um, 543 um
+     - 53 um, 99 um
+   * - spare cells more than 20 um from their cluster's anchor at the placed top
+     - no spare cells (commit 4cacdc5)
+     - not measured
+     - 160 of 374, up to 280 um
+     - 1 of 374, just over 20 um
+   * - setup at the placed top (slow, ideal clocks): worst
+     - -2.726 ns, 17 endpoints (``rd_data``)
+     - -3.311 ns, 89 endpoints (72 in ``time_base``)
+     - -3.380 ns, 17 endpoints (``rd_data``)
+     - -2.80 ns (``rd_data``), TNS -43.5 ns
    * - legalization after the tree: mean move, HPWL
      - 0.8 um, +1%
      - 3.0 um, +3%
      - 1.4 um, +1.5%
+     - 0.9 um, +1%
    * - setup after the tree's repair (both corners): worst, endpoints
      - -3.831 ns, 17 (``rd_data``)
      - -3.727 ns, 17 (``rd_data``)
      - -3.780 ns, 17 (``rd_data``)
+     - -3.788 ns, 17 (``rd_data``)
    * - global route: wire length, overflow
      - 4,040,114 um, 0
      - 5,336,395 um, 0
      - 4,468,881 um, 0
+     - 4,488,249 um, 0
    * - setup at global route (slow), before and after its repair
      - no violation
      - -1.326 ns on 41 endpoints, then -0.036 ns on 1
      - -0.867 ns on 66 endpoints (``time_base``), then +0.051 ns
+     - -0.219 ns (``time_base``), 42 endpoints under 0.5 ns, then +0.582 ns with 5 gates resized
    * - setup at the end of the global route step, after its antenna repair (slow)
      - +1.12 ns
      - -1.63 ns (TNS -4.98 ns)
      - +0.049 ns (TNS 0)
+     - +0.582 ns (TNS 0)
    * - hold at fast after the functional hold round
      - +0.10 ns, 4 delay cells
      - +0.05 ns, 23 delay cells
      - +0.10 ns, 12 delay cells
+     - +0.10 ns, 4 delay cells and 2 buffers
    * - hold in the shift rounds, slow then fast, as each round reports it
      - +0.10 ns, then +0.10 ns
      - not run to the end
      - -0.17 ns, then +0.07 ns
+     - +0.11 ns, then +0.10 ns
    * - setup after the three hold rounds (slow): worst, endpoints under 0.5 ns
      - +1.12 ns, none
      - not run to the end
      - +0.049 ns, 44 (30 in ``time_base``, 14 in ``iq_path``)
+     - +0.582 ns, none
    * - bus plan lengths at the globally routed top (``scripts/bus_plan``, lengths only)
      - 3 of 23 rows over: sample word 1.75 mm (plan 1.34), record write 2.85 (2.74), register taps at
        the lanes 1.89 (1.61)
+     - every row within
      - every row within
      - every row within
 
@@ -596,34 +632,74 @@ fenced flow the place stage's repair is the first to buffer the unit, after it h
 does not look at slack. The fence also folds the unit: the middle 80% of its cells span 208 x 269 um
 in trial 2 against 710 x 83 um in run 020, where global placement laid it out as a strip through
 ``iq_path``, and the path runs 1.17 mm from cell to cell against 0.80 mm. A flat fence of the free
-layout's shape beside ``iq_path`` has not been tried. Run once more from trial 2's tree with the
+layout's shape beside ``iq_path`` was tried in trial 3. Run once more from trial 2's tree with the
 stage's repair asked for a margin of 0.5 ns (``SETUP_SLACK_MARGIN``, which the flow does not set), the
 global route step resized 12 gates, added no buffer and ended at +0.62 ns, which it kept through the
 three hold rounds.
 
-Two smaller misses are open as well:
+Trial 2 had two smaller misses as well:
 
 * The shift round at the slow corner reported -0.17 ns of hold at its end, after its last legalization
   had moved 20 cells out of the fences. Read again from the written database in a new session, hold is
   +0.22 ns in that mode and corner, +0.07 ns in shift at fast and +0.10 ns in the functional mode at fast.
 * The readout port registers are members of ``rec_readout`` and lie where the cuts put them, 0.61 mm of
   wire from their pads (0.06 mm in run 020). Their load is 0.15 pF, and the port misses setup at the
-  placed top by 0.65 ns more than in run 019 under ideal clocks. A region of pad rows like that of the
-  capture registers would hold them at their pads.
+  placed top by 0.65 ns more than in run 019 under ideal clocks.
+
+Trial 3 follows free placement on the iq_path side with three flat bands (see the notes on the regions
+below), holds the readout port registers in the pad row, moves each spare cluster into the fence that
+holds its anchor, and asks the global route's repair for 0.5 ns. It keeps every region and every planned
+length, routes without overflow with 11% more global-route wire than run 020, and ends the three hold
+rounds at +0.58 ns of setup with no endpoint under 0.5 ns. These results were measured:
+
+* ``time_base`` keeps the free layout's shape (668 x 87 um for the middle 80% of its cells), and the
+  worst path reaches the global route at -0.22 ns, against -0.87 ns in trial 2. The stage's repair
+  resized 5 gates, added no buffer and stopped at +0.58 ns. The worst path (``interval[0]`` to
+  ``remainder[5]``) then takes 9.69 ns through 39 gates with 0.96 pF of load, 11 of them buffers of the
+  place stage's repair, and runs 1.38 mm from cell to cell at the placed top. The place stage's repair
+  still buffers the unit without looking at slack, so without the margin the stage would have ended
+  below +0.5 ns, as trial 2 did.
+* The readout port registers lie 53 um on average from their pads' centres (99 um at most), and setup at
+  the placed top improved from -3.38 to -2.80 ns on the readout port (run 019: -2.73 ns). The bus-plan
+  length of the port fell from 0.61 to 0.12 mm.
+* Every spare cluster joined its fence (34 of 34), and after the place stage one of the 374 spare cells
+  lies just over 20 um from its anchor, against 160 in trial 2.
+* Every hold round ended at +0.10 ns or better, the shift round at the slow corner included.
+* The time bus and the set strobe came out shorter than in trial 2 (1.52 and 1.66 mm against 1.83 and
+  1.81), since the ``set_time`` registers stay beside the time station. The time restart rose from 1.52
+  to 1.79 mm (plan 2.48) and the row inside ``iq_path`` from 0.62 to 0.71 mm (plan 1.36).
+
+Two of the plan's rows no longer follow from the rectangles alone (Long buses, Lengths). From the
+``iq_loops`` fence to the ``iq_path`` fence the largest distance is 1.58 mm against the 1.36 mm of the
+row inside ``iq_path``, and the enable gates of ``set_time`` stayed in the ``time_base`` strip, so the
+set strobe's bound is 2.89 mm against 2.75 mm. The routed lengths of both rows are within the plan in
+trial 3 (0.71 and 1.66 mm), but a full run must still measure them.
+
+Trial 3 meets the global-route targets that a full run with the fences needs. It has not been routed in detail, and has had no ECO
+and no sign-off, so the margin of +0.58 ns at global routing is the only evidence that detailed routing
+and the ECO will close, against the +1.12 ns that run 020 had without fences.
 
 The fences are sized for at most about 55% of their rows, so that resizing inside the unit still
 fits, and no fence closes a column of rows. The first placement with regions packed set assembly,
 ``set_cdc``, ``rec_capture`` and ``time_base`` at 55% into small boxes where the buses converge, and its
 global route overflowed by 6,291 at the strip centre (x 1,750 to 2,250, y 250 to 500) and around
 ``time_base`` (x 2,000 to 2,500, y 2,000 to 2,500). The strip units are therefore spread along the strip
-at 19 to 36%, with 30 um between their fences for the buffers that join no region. ``time_base`` fills
-the channel column and the west edge of the iq_path side from y 1,800 up to the history band at 51%,
-below the north gap where the history, trip and clock nets meet. The strip units stop one row below the
-record read registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430. With the gaps, the
-free rows at y 340 to 348 east of x 2,005 and at y 525 to 537 between the read registers, it takes the
-clock leaf buffers of the strip flops and the hold and repeater buffers of the hops between the strip
-units. ``time_base`` leaves the rows of the north gap (apart from ``trip_out``) and of the channel column
-below y 1,800 free, and ``iq_path`` has free rows on all four sides.
+at 19 to 36%, with 30 um between their fences for the buffers that join no region. The strip units stop
+one row below the record read registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430.
+With the gaps, the pad rows at y 340 to 348 east of x 2,005 (apart from the readout port registers in
+the lower one) and the rows at y 525 to 537 between the read registers, it takes the clock leaf buffers
+of the strip flops and the hold and repeater buffers of the hops between the strip units.
+
+On the iq_path side the fences follow free global placement, which lays the decimator and the loop unit
+out below y 1,700, ``time_base`` as a strip of about 710 x 83 um level with the time station (y 1,700 to
+1,810), and the distance element, ``dir_torque`` and the register block above it up to the history band
+(run 019's flow on the current netlist at 8 threads). Three flat fences take these bands at 49 to 53%,
+with about 20 um of free rows between them. ``time_base`` in a fence of 266 x 362 um in the channel
+column (trial 2) was folded to 208 x 269 um, and its divider ran 1.17 mm from cell to cell against
+0.80 mm free. The 30 ``set_time`` registers that launch the time bus sit beside the time station, where
+free placement puts them, in their own fence in the channel column, so that the time bus does not take
+the length of the strip. The channel column above y 1,814 and the north gap (apart from ``trip_out``)
+keep their rows free, and each band has free rows to the west and east.
 
 Outside the macros and their halos the floorplan database has rows in these areas (die coordinates, um):
 
@@ -637,7 +713,8 @@ Outside the macros and their halos the floorplan database has rows in these area
 
 The other regions hold their cells at about 55%. The cell area is taken from the floorplan database of
 the frozen RTL, in which every flop is already a scan flop and the macros' tie cells exist. For
-``iq_path`` it is the sum over the placed top (3_place) of the release run, buffers included.
+``iq_loops`` and ``iq_path`` it is the sum over the placed top (3_place) of the release run, buffers
+included, and the bands of the iq_path side hold their cells at 48 to 53%.
 
 .. list-table::
    :header-rows: 1
@@ -714,12 +791,18 @@ the frozen RTL, in which every flop is already a scan flop and the macros' tie c
      - 348 to 522
      - 8,192
      - 36%
+   * - readout_port
+     - ``rec_readout`` port registers (``rd_data``, ``rd_valid``)
+     - 2,330 to 3,840
+     - 340 to 344
+     - 1,081
+     - 19%
    * - rec_readout
-     - ``rec_readout``
+     - the rest of ``rec_readout``
      - 2,850 to 3,430
      - 363 to 522
-     - 17,046
-     - 19%
+     - 15,965
+     - 17%
    * - set_top_station
      - ``u_set_top_station``
      - 2,085 to 2,255
@@ -750,6 +833,12 @@ the frozen RTL, in which every flop is already a scan flop and the macros' tie c
      - 1,758 to 1,780
      - 1,905
      - 49%
+   * - time_output
+     - ``time_base`` registers ``set_time``
+     - 2,085 to 2,255
+     - 1,784 to 1,814
+     - 1,905
+     - 37%
    * - history00_station
      - station of history macro 0 (``g_pair[0].g_macro[0]``)
      - 343 to 1,122
@@ -780,12 +869,6 @@ the frozen RTL, in which every flop is already a scan flop and the macros' tie c
      - 2,162 to 2,196
      - 699
      - 22%
-   * - time_base
-     - ``time_base``
-     - 2,085 to 2,351
-     - 1,800 to 2,162
-     - 49,067
-     - 51%
    * - trip_out
      - ``trip_out``
      - 1,990 to 2,351
@@ -810,12 +893,24 @@ the frozen RTL, in which every flop is already a scan flop and the macros' tie c
      - 1,686 to 1,761
      - 2,731
      - 57%
+   * - iq_loops
+     - ``iq_decim`` and ``iq_loops`` (``u_iq_path.u_decim``, ``u_iq_path.u_loops``)
+     - 2,270 to 3,090
+     - 1,402 to 1,678
+     - 110,374
+     - 49%
+   * - time_base
+     - the rest of ``time_base``
+     - 2,270 to 3,090
+     - 1,701 to 1,822
+     - 47,162
+     - 48%
    * - iq_path
-     - ``iq_path`` with ``dir_torque``, but the history stations
-     - 2,351 to 3,090
-     - 1,546 to 2,162
-     - 248,264
-     - 55%
+     - the rest of ``iq_path`` with ``dir_torque``, but the history stations
+     - 2,270 to 3,090
+     - 1,845 to 2,162
+     - 137,890
+     - 53%
 
 Notes on the regions:
 
@@ -834,8 +929,12 @@ Notes on the regions:
   which bring it to 58 to 60% of its rows (trial 2).
 * ``rec_readout`` stays clear of the readout clock's root cells, which the flow fixes in front of the
   ``rd_clk`` pad, and ``register_hub`` stays clear of the ring clock's root at the west edge.
-* ``iq_path`` sits on the iq_path side between ``time_base`` and ``register_east``. Its region holds
-  ``dir_torque`` (``u_iq_path.u_torque``) with the other units, apart from the history stations.
+* The readout port registers stand in the pad row in front of their pads, as the capture registers do,
+  and leave the row above free. In trial 2 they were members of ``rec_readout``, 0.61 mm of wire from
+  their pads against 0.06 mm in run 020.
+* ``iq_path``, ``time_base`` and ``iq_loops`` lie west of ``register_east``. The ``iq_path`` region holds
+  ``dir_torque`` (``u_iq_path.u_torque``) with the other units, apart from the history stations and the
+  decimator and loop unit.
   ``dir_torque`` takes DIR_PICKUP and the supervision settings from the register block of ``iq_path``
   (``u_iq_path.u_registers``), which is served by register station 2.
 * The clock and reset cells are not fenced. The buffers that repair and the clock tree add join a fence

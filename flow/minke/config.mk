@@ -100,8 +100,8 @@ export PLACE_DENSITY = 0.55
 # on first puts the cells that repair and the tree have added inside a fence into its group
 # (region_groups.tcl). Global placement's timing-driven repair is undone after each round, because the
 # buffers that it kept would stay behind when the units move. The place stage's own repair follows.
-# They stay off because setup at the end of global routing was only +0.05 ns with them (trial 2 in
-# doc/plan.rst, Placement regions), against +1.12 ns without.
+# They stay off until a full run with them has passed. Trial 3 (doc/plan.rst, Placement regions) kept
+# every region and planned length to global routing with +0.58 ns of setup, against +1.12 ns without.
 export PLACEMENT_REGIONS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_HOME)/region_groups.tcl

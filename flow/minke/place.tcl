@@ -112,3 +112,47 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # SPARE CELLS
 # Units are the instances of minke_core, and inside iq_path those of its own units.
 place_spare_cells {^u_core/(?:u_iq_path[.])?u_[a-z0-9_]+}
+
+# SPARE CLUSTERS IN FENCES
+# A cluster whose anchor lies in a fence joins that fence's group whole, gates, flop and tie cells, and
+# starts wholly inside it. Where only the flop and the cells on its nets joined, legalization pushed the
+# others to the fence edge, up to 273 um from their cluster. The anchor is the middle of the gate row.
+if {[env_var_equals PLACEMENT_REGIONS 1]} {
+  set clusters [dict create]
+  set gate_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.+_[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> prefix kind]} {
+      continue
+    }
+    dict lappend clusters $prefix $inst
+    if {$kind ni {flop tielo}} {
+      dict lappend gate_rows $prefix $inst
+    }
+  }
+
+  set joined 0
+  dict for {prefix cells} $clusters {
+    set gates [dict get $gate_rows $prefix]
+    set anchor_x [expr {([tcl::mathfunc::min {*}[lmap inst $gates {[$inst getBBox] xMin}]] +
+                         [tcl::mathfunc::max {*}[lmap inst $gates {[$inst getBBox] xMax}]]) / 2}]
+    set anchor_y [[[lindex $gates 0] getBBox] yMin]
+    foreach region [$block getRegions] {
+      set boundary [lindex [$region getBoundaries] 0]
+      if {$anchor_x < [$boundary xMin] || $anchor_x >= [$boundary xMax] || $anchor_y < [$boundary yMin] || $anchor_y >= [$boundary yMax]} {
+        continue
+      }
+      set group [lindex [$region getGroups] 0]
+      foreach inst $cells {
+        $group addInst $inst
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set x [expr {max([$boundary xMin], min([$boundary xMax] - [$box getDX], $x))}]
+        set y [expr {max([$boundary yMin], min([$boundary yMax] - [$box getDY], $y))}]
+        $inst setLocation $x $y
+      }
+      incr joined
+      break
+    }
+  }
+  utl::info FLW 973 "$joined of [dict size $clusters] spare clusters joined the fence that holds their anchor."
+}
