@@ -162,6 +162,16 @@ the run used.
      - 0
      - 0 router
      - see run record
+   * - 021
+     - both, development run of the release 1.1 flow
+     - ``make signoff`` stages from an empty build, top sign-off without DRC, ECO in two rounds, SIGNOFF
+       PASS twlane, minke 28 checks passed
+     - +1.502 (sign-off, func slow)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 router
+     - see run record
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -169,5 +179,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 020 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 021 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.

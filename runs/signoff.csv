@@ -3,33 +3,33 @@ minke,bench_cycles_per_set,90
 minke,bench_sets_lost,0
 minke,bench_trip_latency,16
 minke,bench_trip_latency_spread,0
-minke,cell_area_um2,607532
+minke,cell_area_um2,603575
 minke,core_area_um2,7.64964e+06
 minke,die_area_um2,1.20305e+07
 minke,excepted_endpoints,398
 minke,exceptions,17
-minke,hold_slack_ns,0.053912
+minke,hold_slack_ns,0.050841
 minke,max_delays_ns,11.111
 minke,period_ns,11.111
-minke,power_mw,59.347
-minke,setup_slack_ns,1.0786
+minke,power_mw,59.1402
+minke,setup_slack_ns,1.50203
 minke,synth_cells,28275
 minke,timed_endpoints,23722
 minke,trip_latency_range,0
-minke,wire_length_um,3.36867e+06
+minke,wire_length_um,3.18738e+06
 twlane,bench_cycles_per_set,90
 twlane,bench_sets_lost,0
 twlane,bench_trip_latency,16
 twlane,bench_trip_latency_spread,0
-twlane,cell_area_um2,76714.6
+twlane,cell_area_um2,78033.7
 twlane,core_area_um2,123180
 twlane,die_area_um2,129276
 twlane,excepted_endpoints,0
 twlane,exceptions,2
-twlane,hold_slack_ns,0.049792
+twlane,hold_slack_ns,0.054033
 twlane,period_ns,11.111
-twlane,power_mw,2.94253
-twlane,setup_slack_ns,1.13957
+twlane,power_mw,2.91322
+twlane,setup_slack_ns,1.16128
 twlane,synth_cells,3690
 twlane,timed_endpoints,4571
-twlane,wire_length_um,151203
+twlane,wire_length_um,153138

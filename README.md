@@ -15,11 +15,16 @@ checkout of it (run 016, runs/016-minke-release.rst). Both levels are signed off
 (SIGNOFF PASS). The bus plan is not kept in the routed chip, the top's placement regions are off, and the
 project's strict antenna check, written after the release, fails on gates inside the lanes (see below).
 
-Run 019 repeated `make signoff` on a clean checkout of commit 4cacdc5 with the route stage's bus-layer
-measures on (runs/019-minke-bus-layers-signoff.rst). The lane signed off. The top passed 29 of its 30
-sign-off checks, DRC and LVS among them, and failed the record check, because its wire length is 2.3% over
-the figure that runs/signoff.csv held from run 011. The file now holds run 019's figure, and run 019 is
-not a release.
+Main after release 1.0 carries the flow for release 1.1, which is not released yet. Each lane input now
+has its own diode inside the lane and the lane's abstract carries its pins' antenna areas, both levels
+carry spare cells, the route stage keeps the long buses on Metal3 to Metal5, and the top's stages hash
+the lane's views. Run 021 built both levels with that flow on a clean checkout of commit 1a497a3
+(runs/021-minke-development.rst), as the development run of the release: the lane signed off (SIGNOFF
+PASS), the top passed its 28 sign-off checks other than DRC, which was left out, with setup +1.502 ns and
+hold +0.051 ns, and runs/signoff.csv holds its figures. The release run itself, `make clean signoff` and
+`make views` in one piece, is still to be made. The placement fences of the bus plan are in the flow but
+off by default (`PLACEMENT_REGIONS=1` turns them on); trial 3 of them kept every planned bus length to
+global routing (doc/plan.rst, Placement regions) and has not been taken to a full run.
 
 ## Targets and results
 
@@ -39,7 +44,7 @@ commit 885a8ed, runs/016-minke-release.rst); the lane's from the same run.
 | port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.221 ns from the mean at slow, 0.116 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 016 |
 | DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off; run 011's 66 strap markers gone | run 016 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
-| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass; the project's strict check (a diode counted from the layer that joins it) finds 260 gates over the ratio of 200 (worst 1002), 254 of them inside the lanes; run 016 was not checked and has the same diodes | run 019 |
+| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass on release 1.0. The project's strict check (a diode counted from the layer that joins it) fails on run 019's GDS, which has release 1.0's diodes, with 260 gates over the ratio of 200 (worst 1002, inside the lanes), so release 1.0 carries this defect. With the lane's own input diodes the strict check passes on the lane and on the top before its ECO (run 021) | runs 019, 021 |
 | bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 15 of 23 rows of the revised plan miss (3 on length, 12 on layers); every segment meets setup (worst +1.900 ns); no timing exception on any bus path. With the bus-layer measures 12 of 23 (run 019, after its ECO), and 9 of 23 with the 50 um typing span (run 020, before an ECO) | run 016 |
 
 ## What is closed and what is open
@@ -64,27 +69,32 @@ Closed:
   four-state simulation of the final netlist PASS, utilization PASS (51.63%), the bond list in the
   floorplan's pad order PASS, and the lane's floorplan check PASS (29 items).
 - The hand-off views of both levels (`make views`, run 016).
+- Antennas at the lane inputs: a diode inside the lane on each non-clock input, joined below the pin's
+  layer, and each pin's gate and diffusion areas in the lane's abstract, so that the top's antenna repair
+  judges these nets (doc/integration.rst). The lane passes the strict antenna check, also with a 1 mm wire
+  on each input's own layer, which the old lane failed at 248 gates, and the top before its ECO passes it
+  too (run 021). The SRAMs' LEFs already carry the gate area of every input.
+- Spare cells in both levels, about 1% of each level's logic in clusters over every unit
+  (doc/integration.rst, Spare cells, with the steps of a metal-only ECO).
+- The top's stages hash the lane's and the SRAMs' views, so a changed lane rebuilds the top (a changed
+  lane Liberty reran the top's synthesis once, and then read unchanged).
 
 Open (see signoff/pending, runs/ and doc/plan.rst):
-- Bus plan (scripts/bus_plan, run 016): 15 of 23 rows miss. The placement fences of the revised plan
-  broke legalization and left 159 setup endpoints failing after the tree (run 013), so the release build
-  leaves them off and the strip units sit where global placement puts them. Most layer misses come from
-  the global router: it gives no net at a pad the clock layer range, and it moves runs beside the macros
-  onto Metal2 whatever the range. The route stage's switch `BUS_LAYERS=1` answers both and brought the
-  misses to 11 of 23 (runs 017 and 018), but it has had no ECO and no sign-off, so the release leaves it off.
-- Bus plan with the bus-layer measures (run 019): 12 of 23 rows miss, 3 on length and 9 on one net each
-  with more than 50 um off Metal3 to Metal5. Four of the worst that we read span less than the 150 um from
-  which the flow typed a net. With a 50 um span (run 020, commit 9b6de6f) 9 rows miss and none has more than 2% of its
-  wire off its layers, but that layout has had no ECO or sign-off.
-- Strict antennas (scripts/antenna_strict, run 019): 260 gates over the kit's ratio of 200 when a diode
-  counts only from the layer that joins it, 254 of them inside the lanes, behind lane inputs whose diodes
-  the top places beside the pins. Sign-off's antenna check cannot judge the lanes' inputs (their abstract
-  has no gate areas), and the kit's deck counts any diode on the finished net, so both pass. The fix, a
-  diode inside the lane at each input, has not been built. Release 1.0 has the same diodes and was not
-  checked.
-- Sign-off of run 019's top: every check but the record passed (wire length 2.3% over the recorded
-  figure); the next full sign-off reads the renewed figure.
-- The placement-region items of `check_floorplan` fail on the top (28 items), since the fences are off.
+- Release 1.1: `make clean signoff` and `make views` in one piece on a clean checkout of the release
+  commit have not been run. Run 021 is its development run, without the top's DRC.
+- Bus plan (scripts/bus_plan): release 1.0 (run 016) misses 15 of 23 rows, 3 on length and 12 on layers.
+  The layer misses came from the global router, which gives no net at a pad the clock layer range and
+  moved typed runs onto Metal2 beside the macros. The route stage's bus-layer measures, the 50 um typing
+  span, Metal4 at its full global-routing capacity and Metal2 obstructions in the row-free macro gaps
+  answer those causes (runs 019 to 021); run 020 missed 9 rows before an ECO. The length misses need the
+  placement fences, which are off in run 021. The revised fences (doc/plan.rst, Placement regions) put
+  every cell that a later step adds inside a fence into that fence's group; their trial 3 kept all 23
+  planned lengths and every region item to global routing with +0.58 ns of setup, but has had no detailed
+  route, ECO or sign-off. A review of the scheme (doc/design_review.rst, rows C1 to C8) left C4 to C7
+  open. The bus-plan check of run 021 is in its record.
+- The placement-region items of `check_floorplan` fail on the top while the fences are off (run 021).
+- Strict antennas on the top after the ECO of run 021 (the base layout passes); release 1.0 carries the
+  defect (see Targets and results).
 - Hold at fast is +0.048 ns over the 50 ps hold uncertainty at one endpoint, 4 ps less than run 014's
   +0.052 ns. The ECO pads hold to 0.05 ns on its own estimate, and the routed result fell 2 ps under it.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
@@ -112,18 +122,20 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 - `make views`: the hand-off views of both levels (doc/integration.rst), after `make signoff`.
 - `make twlane-place`, `make minke-final` and the other stages (`make help`); `make minke-eco` for one ECO
   round; `make checks` for the project's own checks; `make picture BLOCK=minke` for the layout picture.
-- The route stage's bus-layer measures (doc/plan.rst, Long buses) are on by default from commit 4cacdc5.
-  `BUS_LAYERS=0` in the environment or on make's command line turns them off and gives the flow of
-  release 1.0.
+- The route stage's bus-layer measures (doc/plan.rst, Long buses) are on by default from commit 4cacdc5;
+  `BUS_LAYERS=0` turns them off. The placement fences are off by default; `PLACEMENT_REGIONS=1` turns
+  them on. Release 1.0 is built from its own commit, 885a8ed, with the flow of that commit.
+- `TOP_SIGNOFF_ARGS` and `LANE_SIGNOFF_ARGS` pass extra arguments to the two sign-off runs of `make
+  signoff`, for a development run that leaves checks out or records its figures; a release run gives
+  neither.
 - `scripts/antenna_strict GDS TOPCELL` runs the kit's antenna rules with each diode counted from the layer
   that joins it, which sign-off does not do (over an hour on the top). `make signoff` and `make checks` run
   it on both levels.
 - `scripts/bond_list` writes the bond list from a final layout and checks it against the floorplan's pad
   order.
 
-The figures above come from the runs and commits that each row names. Commits after 885a8ed change the
-bus-plan check and the documents, add the switch `BUS_LAYERS` (on by default from 4cacdc5, run 019), add
-the strict antenna check (f048a59) and, with the switch on, type long nets from a span of 50 um
-(9b6de6f, run 020). With the switch off, the route stage and finish of commit 382b0ae, run from run 016's
-clock tree at eight threads, gave the same final netlist and DEF as run 016 (equal checksums). No full
-`make signoff` has been run on the commits after 4cacdc5, and the next one builds a different top layout.
+The figures above come from the runs and commits that each row names: release 1.0's from run 016
+(commit 885a8ed), and those of the release 1.1 flow from run 021 (commit 1a497a3). The commits after
+1a497a3 add the revised placement fences with their switch off (85efd13, 2e4b7a9), the review of that
+scheme and the documents; with the switch off they leave the flow of run 021 as it was, which has not
+been shown by a rebuild.
