@@ -87,6 +87,26 @@ The worst hold path at fast runs in both modes from ``u_iq_path.u_torque/integra
 input of ``u_set_lane_station.q[13]`` (+0.051 ns). In the shift mode the worst setup at slow is the
 ``rd_clk`` output against ``clk`` (+2.127 ns output setup).
 
+The project's checks on the signed-off databases (``eco2`` and the lane's final database):
+
+::
+
+    XCHECK PASS: 0 of 14 control outputs unknown from 0.5 to 200.0 us (netlist)
+    SCAN_SHIFT PASS: 4 chains shift, lengths 2006 2006 2006 2004, 8022 of 8022 scan flops
+    UTILIZATION PASS: minke 51.59% at 6_final.odb (at most 52.0%), twlane 63.35% at 6_final.odb (no target)
+    PORT_SKEW func slow lane boundary: 1514 registers, insertion 3.313 ns, spread 0.258 ns, worst 0.185 ns from the mean (limit 0.300 ns) pass
+    PORT_SKEW PASS: every group within its limit at 6_final.odb and 6_final.odb
+    BUS_PLAN FAIL: 6 of 23 buses miss the plan at 6_final.odb, 0 timing exceptions on their paths, worst segment setup 1.714 ns, 47 segments timed and 0 untimed (func, slow)
+    FLAT_TIMING PASS: worst setup 1.502 ns (func, slow), worst hold 0.051 ns (func, fast)
+    BOND_LIST PASS: 80 pads of build/minke/results/ihp-sg13g2/minke/eco2/6_final.odb in the order of flow/minke/bond_list.txt, written to build/bond_list/minke_bond_list.csv
+
+Six bus rows miss, against 12 in run 019 after its ECO and 15 in release 1.0. Three miss on length, as
+expected with the fences off: sample word 1.77 mm (plan 1.34), record write 2.85 mm (2.74) and register
+taps at the lanes 1.88 mm (1.61). The other three each have one net over 50 um off Metal3 to Metal5:
+``set_data[14]`` with 350 um in the two set rows and the record write row, and ``net14610`` with 534 um
+in the register bus. We have not yet read why the router made these two runs. No row has more than 1% of
+its wire off the planned layers.
+
 What was not run
 ----------------
 

@@ -91,7 +91,8 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   every cell that a later step adds inside a fence into that fence's group; their trial 3 kept all 23
   planned lengths and every region item to global routing with +0.58 ns of setup, but has had no detailed
   route, ECO or sign-off. A review of the scheme (doc/design_review.rst, rows C1 to C8) left C4 to C7
-  open. The bus-plan check of run 021 is in its record.
+  open. Run 021 misses 6 of 23 rows: the 3 on length, and 3 rows through two single nets with 350 and
+  534 um off the planned layers, whose cause has not been read.
 - The placement-region items of `check_floorplan` fail on the top while the fences are off (run 021).
 - Strict antennas on the top after the ECO of run 021 (the base layout passes); release 1.0 carries the
   defect (see Targets and results).
