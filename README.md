@@ -138,5 +138,7 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 The figures above come from the runs and commits that each row names: release 1.0's from run 016
 (commit 885a8ed), and those of the release 1.1 flow from run 021 (commit 1a497a3). The commits after
 1a497a3 add the revised placement fences with their switch off (85efd13, 2e4b7a9), the review of that
-scheme and the documents; with the switch off they leave the flow of run 021 as it was, which has not
-been shown by a rebuild.
+scheme and the documents. With the switch off, the top's stages of commit e2ac26f (the flow of b668b53) rebuilt at eight
+threads from run 021's lane up to the clock tree gave the same 3_place.odb and 4_cts.odb as run 021
+(equal checksums). The route stage and the ECO of those commits differ from run 021's only by the
+legalization wrapper, which does nothing without fences, and were not rebuilt.
