@@ -27,6 +27,7 @@ of the top ran beside sign-off, at four threads.
     [INFO DRT-0199]   Number of violations = 0.
     ANTENNA_STRICT PASS: no marker over the kit's limits, minke in build/minke/results/ihp-sg13g2/minke/base/6_final_sealed.gds, 33 categories, 4253 s
     SIGNOFF PARTIAL minke (not signed off): 28 passed; not applicable: lock, frozen, rebuilt, faults, record; not run: drc
+    ANTENNA_STRICT PASS: no marker over the kit's limits, minke in build/minke/results/ihp-sg13g2/minke/eco2/6_final_sealed.gds, 33 categories, 3731 s
 
 The top's ECO took two rounds. After the first, sign-off's electrical check found one pin over its load at
 the slow corner (``u_set_cdc/set_data[88]`` at 301.3 fF, limit 300 fF), and the second round resized it.
@@ -76,7 +77,7 @@ Results
      - 59.1 mW, 0.46%
    * - top strict antenna check
      - FAIL, 260 gates over the ratio of 200 (after the ECO)
-     - PASS before the ECO (see below for after it)
+     - PASS before and after the ECO
    * - top DRC
      - 0 markers
      - not run

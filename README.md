@@ -44,7 +44,7 @@ commit 885a8ed, runs/016-minke-release.rst); the lane's from the same run.
 | port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.221 ns from the mean at slow, 0.116 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 016 |
 | DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off; run 011's 66 strap markers gone | run 016 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
-| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass on release 1.0. The project's strict check (a diode counted from the layer that joins it) fails on run 019's GDS, which has release 1.0's diodes, with 260 gates over the ratio of 200 (worst 1002, inside the lanes), so release 1.0 carries this defect. With the lane's own input diodes the strict check passes on the lane and on the top before its ECO (run 021) | runs 019, 021 |
+| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass on release 1.0. The project's strict check (a diode counted from the layer that joins it) fails on run 019's GDS, which has release 1.0's diodes, with 260 gates over the ratio of 200 (worst 1002, inside the lanes), so release 1.0 carries this defect. With the lane's own input diodes the strict check passes on the lane and on the top before and after its ECO (run 021) | runs 019, 021 |
 | bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 15 of 23 rows of the revised plan miss (3 on length, 12 on layers); every segment meets setup (worst +1.900 ns); no timing exception on any bus path. With the bus-layer measures 12 of 23 (run 019, after its ECO), and 9 of 23 with the 50 um typing span (run 020, before an ECO) | run 016 |
 
 ## What is closed and what is open
@@ -72,8 +72,8 @@ Closed:
 - Antennas at the lane inputs: a diode inside the lane on each non-clock input, joined below the pin's
   layer, and each pin's gate and diffusion areas in the lane's abstract, so that the top's antenna repair
   judges these nets (doc/integration.rst). The lane passes the strict antenna check, also with a 1 mm wire
-  on each input's own layer, which the old lane failed at 248 gates, and the top before its ECO passes it
-  too (run 021). The SRAMs' LEFs already carry the gate area of every input.
+  on each input's own layer, which the old lane failed at 248 gates, and the top passes it before and
+  after its ECO (run 021). The SRAMs' LEFs already carry the gate area of every input.
 - Spare cells in both levels, about 1% of each level's logic in clusters over every unit
   (doc/integration.rst, Spare cells, with the steps of a metal-only ECO).
 - The top's stages hash the lane's and the SRAMs' views, so a changed lane rebuilds the top (a changed
@@ -94,8 +94,7 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   open. Run 021 misses 6 of 23 rows: the 3 on length, and 3 rows through two single nets with 350 and
   534 um off the planned layers, whose cause has not been read.
 - The placement-region items of `check_floorplan` fail on the top while the fences are off (run 021).
-- Strict antennas on the top after the ECO of run 021 (the base layout passes); release 1.0 carries the
-  defect (see Targets and results).
+- Release 1.0 carries the strict-antenna defect (see Targets and results) until release 1.1 replaces it.
 - Hold at fast is +0.048 ns over the 50 ps hold uncertainty at one endpoint, 4 ps less than run 014's
   +0.052 ns. The ECO pads hold to 0.05 ns on its own estimate, and the routed result fell 2 ps under it.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
