@@ -242,7 +242,8 @@ ci:
 # `make signoff` starts again from the stage that changed; `make clean signoff` starts from an empty
 # build. The lane's sign-off runs beside the top's flow. The top's last misses are mended by the ECO
 # rounds from sign-off's parasitics of its final database, and the last round's result is signed off;
-# the project's own checks then read it. A failed check does not stop the rest.
+# the project's own checks then read it. A failed check does not stop the rest. The strict antenna
+# check runs beside each level's sign-off (four threads each), since it reads only the sealed GDS.
 lane_results := build/twlane/results/$(PLATFORM)/twlane/base
 
 .PHONY: clean
@@ -279,15 +280,18 @@ signoff:
 	@status=0; \
 	$(MAKE) twlane-abstract || exit 1; \
 	$(MAKE) check-floorplan BLOCK=twlane CHECK_STAGE=3_place || status=1; \
-	signoff run signoff/twlane.toml $(LANE_SIGNOFF_ARGS) > build/signoff-twlane.log 2>&1 & lane=$$!; \
+	( signoff run signoff/twlane.toml $(LANE_SIGNOFF_ARGS) > build/signoff-twlane.log 2>&1; lane_status=$$?; \
+	  scripts/antenna_strict $(lane_results)/6_final.gds twlane > build/antenna-twlane.log 2>&1 || lane_status=1; \
+	  exit $$lane_status ) & lane=$$!; \
 	$(MAKE) minke-final || exit 1; \
 	wait $$lane || status=1; \
-	cat build/signoff-twlane.log; \
+	cat build/signoff-twlane.log build/antenna-twlane.log; \
 	$(MAKE) check-floorplan BLOCK=minke CHECK_STAGE=3_place || status=1; \
 	signoff run signoff/minke.toml --only parasitics || exit 1; \
 	$(MAKE) minke-eco-rounds || exit 1; \
 	final=build/minke/results/$(PLATFORM)/minke/$$(cat build/minke/eco_variant); \
 	echo "signoff: the ECO's variant $$final is signed off"; \
+	scripts/antenna_strict $$final/6_final_sealed.gds minke > build/antenna-minke.log 2>&1 & antenna=$$!; \
 	signoff run signoff/minke.toml -D results=$$final $(TOP_SIGNOFF_ARGS) || status=1; \
 	scripts/xcheck --netlist $$final/6_final.v $(lane_results)/6_final.v || status=1; \
 	scripts/scan_shift $$final/6_final.v $(lane_results)/6_final.v || status=1; \
@@ -296,6 +300,6 @@ signoff:
 	scripts/bus_plan --odb $$final/6_final.odb --spef-dir build/signoff/minke/parasitics || status=1; \
 	scripts/bond_list $$final/6_final.odb || status=1; \
 	scripts/flat_timing || status=1; \
-	scripts/antenna_strict $(lane_results)/6_final.gds twlane || status=1; \
-	scripts/antenna_strict $$final/6_final_sealed.gds minke || status=1; \
+	wait $$antenna || status=1; \
+	cat build/antenna-minke.log; \
 	exit $$status
