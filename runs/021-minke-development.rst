@@ -105,8 +105,18 @@ Six bus rows miss, against 12 in run 019 after its ECO and 15 in release 1.0. Th
 expected with the fences off: sample word 1.77 mm (plan 1.34), record write 2.85 mm (2.74) and register
 taps at the lanes 1.88 mm (1.61). The other three each have one net over 50 um off Metal3 to Metal5:
 ``set_data[14]`` with 350 um in the two set rows and the record write row, and ``net14610`` with 534 um
-in the register bus. We have not yet read why the router made these two runs. No row has more than 1% of
-its wire off the planned layers.
+in the register bus. No row has more than 1% of its wire off the planned layers.
+
+Both runs lie in the channel column between the second and third record macros (x 2,136 to 2,152 um, y 540
+to 1,830 um), and both were there before the ECO (variant ``base``). The global route's guides, read from
+``route.guide``, hold both nets on Metal4 in that column, where at y = 900 um no 7.2 um column carries more
+than 12 guides on Metal4 (7 or fewer near these nets) against 15 tracks. The detailed router moved them one
+track aside: ``set_data[14]`` runs on Metal2 at x = 2,152.32 um in seven stretches of 50 um between y = 590
+and 1,245 um, each followed by 50 um on Metal4 at x = 2,151.84 um, beside two long nets on the next Metal4
+tracks (``set_data[35]`` and ``u_smp_rx/_0430_``); ``net14610`` runs on Metal2 at x = 2,136 to 2,137 um from
+y = 1,333 to 1,830 um. The installed detailed router has no layer range for a net: ``detailed_route`` takes
+one bottom and one top routing layer for every net, so the typed layer range binds only the global route.
+No flow change answers this yet.
 
 What was not run
 ----------------

@@ -92,7 +92,9 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   planned lengths and every region item to global routing with +0.58 ns of setup, but has had no detailed
   route, ECO or sign-off. A review of the scheme (doc/design_review.rst, rows C1 to C8) left C4 to C7
   open. Run 021 misses 6 of 23 rows: the 3 on length, and 3 rows through two single nets with 350 and
-  534 um off the planned layers, whose cause has not been read.
+  534 um on Metal2 in the channel column between the record macros. The global route holds both on
+  Metal4 there, with free tracks; the detailed router, which has no layer range per net, moved them one
+  track aside (runs/021-minke-development.rst). No flow change answers that yet.
 - The placement-region items of `check_floorplan` fail on the top while the fences are off (run 021).
 - Release 1.0 carries the strict-antenna defect (see Targets and results) until release 1.1 replaces it.
 - Hold at fast is +0.048 ns over the 50 ps hold uncertainty at one endpoint, 4 ps less than run 014's
