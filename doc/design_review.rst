@@ -327,8 +327,9 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
      - medium
      - Size each fence from its group's area at global route, and widen the stations in the channel
        column.
-     - floorplan check: group area over fence area after placement and after global route, against a
-       stated limit
+     - floorplan check, region fill item: each group's cell area over its fence's rows, limit 55%.
+       On trial 3 it fails in 13 of the 31 fences after placement and in 16 after global route
+       (``time_station`` 67.8% and 71.4%, ``report_station`` 75.8%).
    * - C7
      - The floorplan check's region item judges cells by their names and skips every buffer and
        delay cell, so a legal result can fail (a joined cell of another unit's group) and a bad one
@@ -336,8 +337,12 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
      - low
      - Judge by the database's groups: every member wholly inside its region, every other placed
        cell outside all regions, fill and taps aside.
-     - the region item, seen to fail on a database with one member and one other cell moved across a
-       fence edge
+     - floorplan check, region items judged by the database's groups, with items for the members that
+       ``regions.txt`` names and for split spare clusters. On a copy of trial 3's placed top in which
+       ``tests/cases/check_floorplan_regions_crossed.tcl`` moves one member of ``time_station`` and one
+       cell in no group one site across the fence's east edge, and takes one spare cell out of its
+       cluster's group, the ``time_station`` item fails naming both cells and the spare cluster item
+       fails.
    * - C8
      - The region switch is hashed into every top stage, so turning it over reruns synthesis and the
        floorplan, which do not read it.

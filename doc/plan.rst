@@ -426,7 +426,9 @@ Global placement does not keep the bands by itself (run 010 placed ``smp_rx`` an
 logic band), so every strip unit, every bus station and the units at the far ends of the long single-bit
 nets are bound to a rectangle of rows. Each region is an exclusive fence, and no cell outside its group is
 placed inside it. ``flow/minke/regions.txt`` holds the rectangles with the instance names that each one
-takes, and the CI floorplan check holds every such instance inside its rectangle. The fences are off by
+takes. The floorplan check judges the database's groups: every member lies wholly inside its fence,
+every other placed cell lies clear of every fence, the instances that regions.txt names are in their
+groups, and each group fills at most 55% of its fence's rows. The fences are off by
 default (``PLACEMENT_REGIONS`` = 0, the flow of the release runs), and ``PLACEMENT_REGIONS=1`` turns the
 scheme below on. It stays off until a full run with the fences confirms what trial 3 below reached at
 global routing.
@@ -454,8 +456,8 @@ the new cells into the groups instead:
   the hold multiplexers of a history macro's station to ``iq_path``. Such a gate joins another region
   when that region holds more than half of the members on its nets, each net counted by the share of
   its other pins, and nets with more than 20 pins are left out. A gate between two regions stays with its
-  own. In trial 2 (below) 280 gates joined the four history stations this way, and the CI floorplan check
-  holds such a gate to the rectangle of the group that it joined.
+  own. In trial 2 (below) 280 gates joined the four history stations this way, and the floorplan check
+  holds such a gate to the group that it joined.
 * Before every legalization from the place stage on (the place stage's, the tree's, the global route
   stage's, each hold-fix round's and the ECO's), ``region_groups.tcl`` puts each cell in no group whose
   centre lies inside a fence and that shares a net with a member, directly or through other such cells,
@@ -619,6 +621,13 @@ session.
 The bus-plan lengths were read with ``scripts/bus_plan`` on each build's database after the global
 route step, with the plan's rule on segment slack left out, since that database has neither routing
 nor parasitics. Its layer figures therefore fail on every row and are not counted.
+
+The floorplan check counted above judged region members by name. In its later form, which judges the
+database's groups and each group's fill, trial 3's placed top passes 102 items and fails 13 region fill
+items, and its globally routed top fails 16: the stations, ``trip_out`` and the register ring's fences
+hold 58% to 76% of their rows against the limit of 55% (``report_station`` 75.8%, ``time_station`` 67.8%
+and then 71.4%), while ``iq_loops``, ``time_base`` and ``iq_path`` stay at 50% to 55%. These fences are to
+be sized again from their groups' area at global route (doc/design_review.rst, row C6).
 
 Trial 2 keeps every region and every planned length, routes without overflow with 11% more global-route
 wire than run 020 (trial 1: 32%), and its setup at the slow corner stays at +0.05 ns through the three

@@ -167,14 +167,12 @@ if {![llength $macros]} {
 }
 
 # PLACEMENT REGIONS
-# Every instance that a line of the block's regions.txt names lies wholly inside that line's rectangle.
-# Buffers and delay cells that repair and the clock tree add are left out. A gate that synthesis named
-# (_1512_) may have followed its neighbours into another region's group, and is held to that one.
+# The database's groups are judged, not the names: every member of a group lies wholly inside its region,
+# and every other placed cell, fill and decap cells aside, lies clear of every region. The kit has no
+# tap cells. A fence that regions.txt plans and the database lacks fails, as with PLACEMENT_REGIONS=0.
 set regions_file [file dirname $::env(DESIGN_CONFIG)]/regions.txt
-if {![file exists $regions_file]} {
-  puts "pass  regions: $design plans none (no [file tail $regions_file])"
-} else {
-  set regions {}
+set planned [dict create]
+if {[file exists $regions_file]} {
   foreach line [split [read [open $regions_file]] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
@@ -185,40 +183,203 @@ if {![file exists $regions_file]} {
       continue
     }
     lassign $line name pattern x0 y0 x1 y1
-    lappend regions [list $name $pattern [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-    set members($name) 0
-    set outside($name) {}
+    dict set planned $name [list $pattern [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
   }
-  result [expr {[llength $regions] > 0}] "regions" "[llength $regions] regions in [file tail $regions_file]"
+}
+
+set fences [dict create]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  dict set fences $name [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set members($name) {}
+  set outside($name) {}
+  set intruders($name) {}
+}
+
+if {![dict size $planned] && ![dict size $fences]} {
+  puts "pass  regions: $design plans none (no [file tail $regions_file]) and has no fence"
+} else {
+  if {[dict size $planned]} {
+    result 1 "regions" "[dict size $planned] regions in [file tail $regions_file], [dict size $fences] fences in the database"
+  }
+
+  proc within {cell box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {[$cell xMin] >= $x0 && [$cell yMin] >= $y0 && [$cell xMax] <= $x1 && [$cell yMax] <= $y1}]
+  }
+  proc overlaps {cell box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1}]
+  }
+
+  # A member of one fence that reaches into another counts as another cell there.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-      continue
-    }
+    set cell [$inst getBBox]
     set plain [string map {\\ ""} [$inst getName]]
     set group [$inst getGroup]
-    set held ""
-    if {$group ne "NULL" && [regexp {/_[0-9]+_$} $plain]} {
-      set held [$group getName]
+    set region [expr {$group eq "NULL" ? "NULL" : [$group getRegion]}]
+    set own ""
+    if {$region ne "NULL"} {
+      set own [$region getName]
+      lappend members($own) $inst
+      set inside 0
+      if {[$inst isPlaced]} {
+        foreach box [dict get $fences $own] {
+          set inside [expr {$inside || [within $cell $box]}]
+        }
+      }
+      if {!$inside} {
+        lappend outside($own) $plain
+      }
     }
-    foreach entry $regions {
-      lassign $entry name pattern box
-      if {$held ne "" ? $name ne $held : ![regexp $pattern $plain]} {
+    if {![$inst isPlaced] || ![$master isCore] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    dict for {name boxes} $fences {
+      if {$name eq $own} {
         continue
       }
-      incr members($name)
-      lassign $box x0 y0 x1 y1
-      set cell [$inst getBBox]
-      if {[$cell xMin] < $x0 || [$cell yMin] < $y0 || [$cell xMax] > $x1 || [$cell yMax] > $y1} {
-        lappend outside($name) $plain
+      foreach box $boxes {
+        if {[overlaps $cell $box]} {
+          lappend intruders($name) $plain
+          break
+        }
       }
-      break
     }
   }
-  foreach entry $regions {
-    set name [lindex $entry 0]
-    result [expr {$members($name) > 0 && ![llength $outside($name)]}] "regions" \
-      "$name: $members($name) instances, [llength $outside($name)] outside [lrange $outside($name) 0 2]"
+
+  # regions.tcl shrinks each rectangle onto whole sites and rows, so a fence lies less than a row inside
+  # its line of regions.txt. A larger difference means a database built from another regions.txt.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  proc matches_plan {boxes planned_box} {
+    if {[llength $boxes] != 1} {
+      return 0
+    }
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    lassign $planned_box plan_x0 plan_y0 plan_x1 plan_y1
+    foreach inward [list [expr {$x0 - $plan_x0}] [expr {$y0 - $plan_y0}] [expr {$plan_x1 - $x1}] [expr {$plan_y1 - $y1}]] {
+      if {$inward < 0 || $inward >= $::row_height} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set names [dict keys $planned]
+  foreach name [dict keys $fences] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    if {![dict exists $fences $name]} {
+      result 0 "regions" "$name: no fence in the database, so neither its members nor its fill are judged"
+      continue
+    }
+    set detail "$name: [llength $members($name)] members, [llength $outside($name)] not wholly inside"
+    if {[llength $outside($name)]} {
+      append detail " [lrange $outside($name) 0 2]"
+    }
+    append detail ", [llength $intruders($name)] other cells inside"
+    if {[llength $intruders($name)]} {
+      append detail " [lrange $intruders($name) 0 2]"
+    }
+    set ok [expr {[llength $members($name)] && ![llength $outside($name)] && ![llength $intruders($name)]}]
+    if {![dict exists $planned $name]} {
+      set ok 0
+      append detail ", not in [file tail $regions_file]"
+    } elseif {![matches_plan [dict get $fences $name] [lindex [dict get $planned $name] 1]]} {
+      set ok 0
+      append detail ", fence [lmap value [concat {*}[dict get $fences $name]] {expr {$value / double($dbu)}}]\
+        is not its rectangle in [file tail $regions_file]"
+    }
+    result $ok "regions" $detail
+  }
+
+  # REGION MEMBERS
+  # The groups hold the units that regions.txt names. A gate that synthesis named (_1512_) may have
+  # followed its neighbours into another region's group. Buffers and delay cells are left out: repair,
+  # the tree and hold fixing name theirs after the unit that drives the net, and they join the group of
+  # the fence that they land in, or none.
+  if {[dict size $planned]} {
+    set named 0
+    set strays {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isPad] || [$inst isFixed] || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        continue
+      }
+      set plain [string map {\\ ""} [$inst getName]]
+      dict for {name entry} $planned {
+        if {![regexp [lindex $entry 0] $plain]} {
+          continue
+        }
+        incr named
+        set group [$inst getGroup]
+        set held [expr {$group eq "NULL" ? "" : [$group getName]}]
+        if {$held ne $name && ($held eq "" || ![regexp {/_[0-9]+_$} $plain])} {
+          lappend strays "$plain ([expr {$held eq "" ? "no group" : "in $held"}], named for $name)"
+        }
+        break
+      }
+    }
+    result [expr {$named && ![llength $strays]}] "region members" \
+      "$named cells that [file tail $regions_file] names, [llength $strays] outside their group [lrange $strays 0 2]"
+  }
+
+  # REGION FILL
+  # Each fence is sized for at most 55% of its rows, so that resizing inside the unit still fits. The
+  # group is held to that at every stage, with the cells that join it after placement counted.
+  set fill_limit 0.55
+  foreach name $names {
+    if {![dict exists $fences $name]} {
+      continue
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      foreach box [dict get $fences $name] {
+        lassign $box x0 y0 x1 y1
+        set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        set height [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+        if {$width > 0 && $height > 0} {
+          set row_area [expr {$row_area + double($width) * $height}]
+        }
+      }
+    }
+    set group_area 0.0
+    foreach inst $members($name) {
+      set master [$inst getMaster]
+      set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    if {$row_area == 0} {
+      result 0 "region fill" "$name: no rows inside the fence"
+      continue
+    }
+    set fill [expr {$group_area / $row_area}]
+    result [expr {$fill <= $fill_limit}] "region fill" [format "%s: %.1f%% of its %.0f um2 of rows (limit %.0f%%)" \
+      $name [expr {100 * $fill}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $fill_limit}]]
+  }
+
+  # SPARE CLUSTERS
+  # A cluster joins the fence that holds its anchor whole, or stays out of every fence whole.
+  if {[dict size $fences]} {
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^(spare_.+_[0-9]+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> prefix]} {
+        set group [$inst getGroup]
+        dict lappend clusters $prefix [expr {$group eq "NULL" ? "none" : [$group getName]}]
+      }
+    }
+    set split_clusters {}
+    dict for {prefix groups} $clusters {
+      if {[llength [lsort -unique $groups]] > 1} {
+        lappend split_clusters "$prefix ([join [lsort -unique $groups] {, }])"
+      }
+    }
+    result [expr {![llength $split_clusters]}] "spare clusters" \
+      "[dict size $clusters] clusters, [llength $split_clusters] split between fences [lrange $split_clusters 0 2]"
   }
 }
 

@@ -89,7 +89,8 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   answer those causes (runs 019 to 021); run 020 missed 9 rows before an ECO. The length misses need the
   placement fences, which are off in run 021. The revised fences (doc/plan.rst, Placement regions) put
   every cell that a later step adds inside a fence into that fence's group; their trial 3 kept all 23
-  planned lengths and every region item to global routing with +0.58 ns of setup, but has had no detailed
+  planned lengths and every region item of the floorplan check of its day to global routing with +0.58 ns
+  of setup (the later check, which also limits each fence's fill to 55%, fails 13 fences there), but has had no detailed
   route, ECO or sign-off. A review of the scheme (doc/design_review.rst, rows C1 to C8) left C4 to C7
   open. Run 021 misses 6 of 23 rows: the 3 on length, and 3 rows through two single nets with 350 and
   534 um on Metal2 in the channel column between the record macros. The global route holds both on
