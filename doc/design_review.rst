@@ -309,9 +309,15 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
        to 220 um, against 5.0 um at unfenced gates.
      - medium
      - After each antenna repair, put each new diode into its gate's group beside the gate and
-       legalize again.
+       legalize again. ``diode_groups.tcl`` does so after the route stage's repair, the repair after
+       detailed routing and the ECO's (the last two not yet run), with the gate taken as the nearest
+       input pin on the diode's net. Trial 3's global route, run again from its tree with the step,
+       put its 155 diodes at fenced gates a median of 3.7 um from their gate and at most 9.4 um, all
+       inside the fence, against 20.6 and 103 um with 154 outside when run without it, and 4.9 and
+       69 um at other gates. The nets routed again took one more diode. The diodes bring
+       ``record_write_station`` to 55.4% of its rows at global route (C6).
      - diode to gate distance at fenced gates no worse than elsewhere, and
-       ``scripts/antenna_strict``
+       ``scripts/antenna_strict``, which has not run with the step
    * - C5
      - A new cell that lands in a fence whose members it does not serve is moved out after repair
        has sized it, up to 439 um, and no setup repair follows the last legalization of the hold

@@ -9,3 +9,7 @@ if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
   keep_metal2_out_of_channels
   type_antenna_repair
 }
+
+# DIODES AT FENCED GATES
+# The flow's repair after detailed routing legalizes its diodes by itself too.
+source $::env(BLOCK_HOME)/diode_groups.tcl

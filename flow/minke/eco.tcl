@@ -33,6 +33,7 @@ if {$bus_layers} {
   keep_metal2_out_of_channels
   type_antenna_repair
 }
+source $::env(BLOCK_HOME)/diode_groups.tcl
 
 set block [ord::get_db_block]
 report_worst_slack -min
