@@ -172,6 +172,16 @@ the run used.
      - 0
      - 0 router
      - see run record
+   * - 023
+     - both, placement fences on
+     - the top through the finish; the first ECO round stopped in legalization (DPL-0016 in the report
+       station's fence)
+     - +0.478 (sign-off's slack check before the ECO, func slow)
+     - 0
+     - -0.622 (shift slow, before the ECO)
+     - 0
+     - 0 router
+     - see run record
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -179,5 +189,5 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 021 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0. Each used the
 flow scripts of the commit that its record names.
