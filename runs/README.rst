@@ -172,6 +172,15 @@ the run used.
      - 0
      - 0 router
      - see run record
+   * - 022
+     - both, release 1.1 (``make clean signoff`` and ``make views`` on a clean checkout)
+     - sealed and filled GDS, ECO in two rounds, SIGNOFF PASS twlane and minke, every view written
+     - +1.502 (sign-off, func slow)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 51.6%
    * - 023
      - both, placement fences on
      - the top through the finish; the first ECO round stopped in legalization (DPL-0016 in the report
