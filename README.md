@@ -23,7 +23,7 @@ since commit 2a98de0:
   nets. With release 1.0's diodes the strict antenna check fails at 260 gates (run 019's GDS, 254 of
   them inside the lanes); release 1.1 passes it.
 - Both levels carry spare cells, about 1% of each level's logic (doc/integration.rst, Spare cells).
-- The route stage keeps the long buses on Metal3 to Metal5 (doc/plan.rst, Long buses): the bus plan
+- The route stage types the long buses onto Metal3 to Metal5 (doc/plan.rst, Long buses): the bus plan
   misses 6 rows against 15.
 - The top's stages hash the lane's and the SRAMs' views, so a changed lane rebuilds the top.
 
