@@ -118,6 +118,12 @@ y = 1,333 to 1,830 um. The installed detailed router has no layer range for a ne
 one bottom and one top routing layer for every net, so the typed layer range binds only the global route.
 No flow change answers this yet.
 
+A later reading of ``5_1_grt.odb`` corrects this for ``net14610``: ``route.guide`` is written before the route
+stage's antenna repair, and the database after that repair already gives the net Metal2 guides and a
+diode, so its Metal2 run most likely came from the repair's global reroute. Of the 22 typed nets with
+over 50 um on Metal1 or Metal2 after the ECO, 20 had Metal2 guides. Only ``set_data[14]`` was moved off
+Metal4 guides by the detailed router.
+
 What was not run
 ----------------
 

@@ -88,6 +88,7 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
   (350 um) and `net14610` (534 um), on Metal2 in the channel column between the record macros: the global
   route holds both on Metal4 there, with free tracks, and the detailed router, which has no layer range
   per net, moved them one track aside (runs/021-minke-development.rst). No flow change answers that yet.
+  A later reading of the global-route database found that net14610 and most such nets elsewhere already had Metal2 guides there, most likely from the antenna repair's global reroute, which runs after route.guide is written; only set_data[14] was moved off Metal4 guides by the detailed router.
 - The placement fences (`PLACEMENT_REGIONS=1`, doc/plan.rst, Placement regions) keep every planned bus
   length in the routed top (run 023), but there 9 rows miss on layers through the same detailed-router
   moves, setup is +0.478 ns before the ECO, and the first ECO round stops in legalization in the report
