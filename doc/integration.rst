@@ -105,9 +105,9 @@ The firmware polls REC_STATUS. For a held record it reads RECn_FIRST and RECn_VA
 start the readout, takes 16,384 beats, and then frees the record with another REC_CTRL write. The oldest
 256 - RECn_VALID words of a record are not valid samples and must be discarded. A free written during
 the readout takes effect after the last beat, so it may be written as soon as the readout starts. LOST
-counts the arrivals that found both records held.
+counts the sets with an arrival that found both records held.
 
-Each record word carries the sample index since the last PPS, the PPS-lost bit and the sample-loss bit,
+Each record word carries its sample index, the PPS-lost bit and the sample-loss bit,
 so the two line ends can align their records without other data.
 
 Ring

@@ -109,9 +109,9 @@ first word only. Idle cycles may fall between the words of a set and between set
      - length error and a break. The partial set is dropped and the framed word starts a new set.
    * - a seventh word without ``smp_frame`` (long set)
      - frame error on the seventh word
-   * - a set whose cycle 0 comes fewer than 80 core cycles after the previous set's
+   * - a set whose cycle 0 comes fewer than 80 core cycles after the previous loaded set's
      - overrun and a break, and the set is dropped
-   * - no set within 135 core cycles of the previous one
+   * - no set within 135 core cycles of the previous loaded set
      - sample loss and a break, and the sample-loss bit of the next record word is set
 
 The set toggle changes on the second ``smp_clk`` rising edge after the edge that samples the last word of
@@ -144,15 +144,17 @@ part reaches 1,000,000,000 it is reduced by that amount (rollover). After a core
 the increment is floor(2^24 · 10^9 / 90,000,000) = 186,413,511 and PPS-lost is 1.
 
 ``pps`` passes a two-stage synchronizer and an edge register. The interval between two seen edges is
-counted in core cycles (from reset for the first edge). An edge whose interval lies within PPS_TOL of
-PPS_CYCLES is accepted. In that cycle the count is set to 0, PPS-lost is cleared and the sample
-index restarts, and the increment becomes floor(2^24 · 10^9 / interval) exactly 64 cycles later. Other edges
-are rejected and only set TIME_STATUS[1]. Because the interval is measured between seen edges and not
-from the count, a PPS that is out of phase with reset, or that returns with a new phase, locks at its
-second edge. A single spurious edge makes that edge and the next one fail the test, and the edge after
-them is accepted again. PPS-lost is set when more than PPS_CYCLES + PPS_TOL cycles pass without an
+counted in core cycles from the cycle in which the synchronizer shows one edge to the cycle in which it
+shows the next (from the end of the core reset for the first edge). An edge whose interval lies within
+PPS_TOL of PPS_CYCLES is accepted. In that cycle the count is set to 0, PPS-lost is cleared and the
+sample index restarts, and the increment becomes floor(2^24 · 10^9 / interval) exactly 64 cycles later.
+Other edges are rejected and only set TIME_STATUS[1]. Because the interval is measured between seen edges
+and not from the count, a PPS that is out of phase with reset, or that returns with a new phase, locks at
+its second edge. A single spurious edge makes that edge and the next one fail the test, and the edge
+after them is accepted again. PPS-lost is set when more than PPS_CYCLES + PPS_TOL cycles pass without an
 accepted edge. A write to PPS_CYCLES_HI sets the increment to floor(2^24 · 10^9 / PPS_CYCLES) 64 cycles
-later and leaves the count alone. PPS_CYCLES may range from 2^16 to 2^28.
+later and leaves the count alone. PPS_CYCLES may range from 2^16 to 2^28, and PPS_CYCLES - PPS_TOL must
+be at least 2^14.
 
 Readout port
 ------------
@@ -190,7 +192,7 @@ A frame is 50 bits in this order:
      - host
    * - 2 to 7
      - hop count, least significant bit first
-     - host, and every chip forwards it reduced by one
+     - host, and every chip forwards it reduced by one, modulo 64
    * - 8 to 15
      - register address, most significant bit first
      - host
@@ -222,7 +224,8 @@ no effect and reports ack = 0. An access to an address that no unit owns times o
 
    * - condition
      - outcome
-   * - core reset asserted when the frame reaches the chip
+   * - core reset asserted at the request (bit 15 of a read, bit 31 of a write), or ended fewer than 4
+       ``ring_clk`` cycles before it
      - the frame is forwarded, ready = 0, ack = 0, no effect
    * - core reset asserted during an access
      - the access is lost with the rest of the core state, and ack = 0
@@ -266,7 +269,8 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - STARTUP
      - RO
      - 0x0003
-     - [0] trip 6 masked, [1] trips 0 to 5 masked
+     - [0] trip 6 masked (GOOD_SETS at most ``DS_TAPS``), [1] trips 0 to 5 masked (HIST_COUNT at most
+       401)
    * - 0x04
      - SET_COUNT
      - RO
@@ -297,7 +301,7 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - RO
      - 0
      - [1:0] and [3:2] state of record 0 and 1 (0 free, 1 capture, 2 held), [4] and [5] free pending,
-       [6] readout active, [7] record being read, [8] last start rejected
+       [6] readout active, [7] record of the latest readout, [8] last start rejected
    * - 0x0A, 0x0C
      - REC0_FIRST, REC1_FIRST
      - RO
@@ -313,7 +317,7 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - LOST
      - RO
      - 0
-     - arrivals that found no free record, saturating
+     - sets with an arrival that found no free record, saturating
    * - 0x10
      - TIME_LO
      - RO
@@ -389,7 +393,7 @@ RW1C bits are cleared by writing 1. Addresses that are not listed are not acknow
      - RO
      - 0
      - [5:0] loop trips of the latest decimated sample, [13:8] its forward decisions (0 while masked),
-       [15] loops open
+       [15] loops open for that sample
    * - 0x29
      - HIST_COUNT
      - RO
@@ -421,11 +425,11 @@ Reset values of the thresholds keep every element from operating until the host 
 
 A lane's stamp is a plain 32-bit sum of the set time and the interpolation offset, so it can be negative
 or exceed 10^9 near a PPS edge, and the host reduces it. A stamp is stored in set p + 1, after the peak
-set p, and a new arrival before then is counted but starts no new search. STAMP_LO and STAMP_HI are
-separate reads, so a stamp stored between them mixes two stamps. The host reads STATUS before and after
-(an arrival count that moved means a new stamp). A threshold write applies to a set if it takes effect
-by that set's cycle 8. If a lowered threshold makes the interpolation denominator negative, the offset
-is 0.
+set p, and a new arrival up to and including set p + 1 is counted but starts no new search. STAMP_LO and
+STAMP_HI are separate reads, so a stamp stored between them mixes two stamps. The host reads STATUS
+before and after (an arrival count that moved means a new stamp). A threshold write applies to a set if
+it takes effect by that set's cycle 8. If a lowered threshold makes the interpolation denominator
+negative, the offset is 0.
 
 Resets
 ------
@@ -529,7 +533,7 @@ the order is free, and both outcomes are correct.
    * - an arrival while a record is capturing
      - part of that capture, so it starts nothing and is not counted in LOST
    * - an arrival with both records held
-     - LOST + 1, and the trips are not affected
+     - LOST + 1 for the set, and the trips are not affected
    * - an arrival with both records free
      - record 0 captures, and record 1 keeps its pre-trigger running
    * - an arrival while trip 6 is masked

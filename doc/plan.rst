@@ -147,7 +147,134 @@ sets p - 1, p and p + 1, the offset in nanoseconds is
    \mathrm{offset} = \begin{cases} q & C \ge A \\ -q & C < A \end{cases}
 
 with q = 0 when the denominator is 0. The stamp is the time of set p plus the offset. The time of a set
-is the time base's nanosecond count during cycle 1 of that set.
+is the time base's nanosecond count as loaded by the clock edge of cycle 1 of that set.
+
+The lane's ports, with cycles numbered as in Trip latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+     - valid
+     - holds
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock and core reset, active low
+     -
+     -
+   * - ``mode_select``
+     - in
+     - 2
+     - mode, tied: 0 alpha, 1 beta, 2 ground
+     -
+     -
+   * - ``set_valid``
+     - in
+     - 1
+     - a set is loaded
+     - cycle 3
+     - one cycle
+   * - ``smp_data``
+     - in
+     - 16
+     - the lane's own sample of the set
+     - cycle 3
+     - read with ``set_valid``
+   * - ``time_ns``
+     - in
+     - 30
+     - time of the set
+     - cycle 3
+     - read with ``set_valid``
+   * - ``ds_out``
+     - out
+     - 21
+     - filtered value, to the three lanes of the group
+     - cycle 6
+     - to the next set's cycle 6
+   * - ``ds_a``, ``ds_b``, ``ds_c``
+     - in
+     - 21 each
+     - filtered values of phases a, b and c of the group. The lane's own ``ds_out`` is ``ds_a`` with
+       ``mode_select`` 0, ``ds_b`` with 1 and ``ds_c`` with 2.
+     - cycle 6
+     - to cycle 8
+   * - ``pol_pickup``
+     - out
+     - 1
+     - pickup in the set
+     - cycle 9
+     - to the next set's cycle 9
+   * - ``pol_sign``
+     - out
+     - 1
+     - 1 when the mode is negative
+     - cycle 9
+     - to the next set's cycle 9
+   * - ``pol_partner_pickup``, ``pol_partner_sign``
+     - in
+     - 1 each
+     - ``pol_pickup`` and ``pol_sign`` of the partner lane
+     - cycle 9
+     - one cycle
+   * - ``arr_valid``
+     - out
+     - 1
+     - arrival in the set
+     - cycle 11
+     - one-cycle pulse
+   * - ``arr_forward``
+     - out
+     - 1
+     - the arrival is forward, 0 without an arrival
+     - cycle 11
+     - one-cycle pulse
+   * - ``arr_stamp_ready``
+     - out
+     - 1
+     - a new stamp is stored
+     - cycle 50 of set p + 1
+     - one-cycle pulse
+   * - ``reg_valid``, ``reg_write``, ``reg_select``
+     - in
+     - 1 each
+     - an access, a write (0 for a read), the access is for this lane
+     - any cycle c
+     - one cycle, and a ``reg_valid`` held high repeats the access
+   * - ``reg_address``
+     - in
+     - 2
+     - 0 THRESHOLD, 1 STATUS, 2 STAMP_LO, 3 STAMP_HI
+     - cycle c
+     - read with ``reg_valid``
+   * - ``reg_write_data``
+     - in
+     - 16
+     - write data
+     - cycle c
+     - read with ``reg_valid``
+   * - ``reg_ack``
+     - out
+     - 1
+     - answer to an access for this lane
+     - cycle c + 2
+     - one cycle
+   * - ``reg_read_data``
+     - out
+     - 16
+     - read data, 0 in every other cycle
+     - cycle c + 2
+     - one cycle
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - in, out, in, in
+     - 1 each
+     - the lane's chain segment, scan shift enable and test mode, 0 in functional use
+     -
+     -
 
 Incremental-quantity path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,21 +291,21 @@ quantities are:
      - current
    * - AG, BG, CG
      - Va, Vb, Vc
-     - Ia, Ib, Ic plus K0 times the residual current (K0 unsigned, 15 fraction bits)
+     - Ia, Ib, Ic plus K0 times the residual current shifted right by 15 bits (K0 unsigned)
    * - AB, BC, CA
      - Va - Vb, Vb - Vc, Vc - Va
      - Ia - Ib, Ib - Ic, Ic - Ia
 
 The replica current is (R·i + L·(i - i_prev)) shifted right by 15 bits, where i_prev is the loop current
-of the previous decimated sample. Voltages and replica currents are saturated to 20 bits and written to
-the history. The deltas against the same loop one power cycle (400 samples) earlier are dv and di. The
-distance element picks up when |dv - di| exceeds DIST_KD times the old voltage magnitude (15 fraction
-bits) plus 16 times DIST_MIN. The torque is -(dv·di) shifted right by 16 bits. Supervision requires
-|di| above 16 times SUP_DIST and the replica current above 16 times SUP_OC.
+of the previous decimated sample. R and L are unsigned. Voltages and replica currents are saturated to 20
+bits and written to the history. The deltas against the same loop one power cycle (400 samples) earlier
+are dv and di. The distance element picks up when |dv - di| exceeds DIST_KD times the old voltage
+magnitude (15 fraction bits) plus 16 times DIST_MIN. The torque is -(dv·di) shifted right by 16 bits.
+Supervision requires |di| above 16 times SUP_DIST and the replica current above 16 times SUP_OC.
 
-The torque step adds the torque to the loop's integral, compares the sum with 256 times DIR_PICKUP and
-applies supervision in one cycle. Without supervision the integral returns to zero. A loop trips when
-its distance element picks up and its directional decision is forward.
+In one cycle the torque step adds the torque to the loop's integral and decides forward when supervision
+holds and the sum exceeds 256 times DIR_PICKUP. Without supervision the integral returns to zero. A loop
+trips when its distance element picks up and its directional decision is forward.
 
 Trip latency
 ------------
@@ -223,10 +350,10 @@ On sets that do not complete a decimated sample the loop trips hold their value.
 Breaks and start-up masks
 -------------------------
 
-Trips must not follow a reset or a break in the samples. A break is a core reset, a frame or length
-error, an overrun, or no set within 135 core cycles of the previous one (which also raises sample loss).
-An overrun is a set whose cycle 0 comes fewer than 80 cycles after the previous set's, and that set is
-dropped. Nominal sets come every 90 cycles, plus or minus one for the asynchronous clocks.
+A reset or a break in the samples never raises a trip. A break is a core reset, a frame or length
+error, an overrun, or no set within 135 core cycles of the previous loaded set (which also raises sample
+loss). An overrun is a set whose cycle 0 comes fewer than 80 cycles after the previous loaded set's, and
+that set is dropped. Nominal sets come every 90 cycles, plus or minus one for the asynchronous clocks.
 
 * Trip 6, the arrival flags written to the records and the record trigger are masked until
   ``DS_TAPS`` + 1 good sets have been loaded since the break. The one extra set provides the lane's
@@ -264,9 +391,11 @@ before anything else sees it. The history is read ahead in the idle cycles of ea
 the new sample is computed, so a single port is enough. The BIST pins are tied inactive and A_DLY is tied
 high as the datasheet asks.
 
-The record word holds the six samples of the set in bits 95 to 0, the sample index since the last PPS
-(or rollover) in bits 115 to 96, the six lane arrival flags in bits 121 to 116, PPS-lost in bit 122 and
-sample loss in bit 123. Bits 127 to 124 are zero.
+The record word holds the six samples of the set in bits 95 to 0, the number of sets loaded since the
+last accepted PPS edge, rollover or core reset (0 for the first) in bits 115 to 96, the six lane arrival
+flags in bits 121 to 116, PPS-lost in bit 122 and sample loss in bit 123. When the edge or rollover falls
+inside a set, the first is the earliest set whose time (Traveling-wave lane) comes from the restarted
+count. Bits 127 to 124 are zero.
 
 Every free record runs its pre-trigger continuously and counts the words written since it was freed. On
 an unmasked arrival, while no record is capturing, the lowest free record keeps the 255 sets before the

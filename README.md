@@ -101,9 +101,7 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
 - Hold at fast is +0.051 ns over the 50 ps hold uncertainty at one endpoint; the ECO pads hold to 0.05 ns
   on its own estimate.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
-- Two behaviours of the frozen RTL that doc/interface.rst states and no test judges against the plan:
-  trips keep their value while no set is loaded, so a trip that was set stays set when the samples stop,
-  which sits uneasily with the plan's rule that trips must not follow a break in the samples; and a core
+- A behaviour of the frozen RTL that doc/interface.rst states and no test judges against the plan: a core
   reset after bit 46 of a ring frame is not reported in that frame.
 
 ## Using it
