@@ -157,19 +157,33 @@ $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(b
 # The top reads the lane as a hardened block.
 minke-synth: twlane-abstract
 
-# CI takes the lane only through global placement, so the top's synthesis reads views of that database,
-# kept apart from the final views.
+# CI takes the lane only through global placement, so the top's synthesis and placement read views of that
+# database, kept apart from the final views. The top's scan stitching counts the lane's chain in 6_final.v
+# of the views, so the placed lane's netlist is copied there under that name.
 PLACED_VIEWS := $(CURDIR)/$(call results,twlane)/placed_views
 
-.PHONY: twlane-placed-views minke-synth-placed
+.PHONY: twlane-placed-views minke-synth-placed minke-place-placed
 twlane-placed-views: twlane-global_place
 	@for corner in slow typ fast; do \
 	  $(call orfs,twlane) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
 	    VIEW_SOURCE=3_3_place_gp VIEW_DIR=$(PLACED_VIEWS) RUN_LOG_NAME_STEM=placed_views_$$corner || exit 1; \
 	done
+	rm -f $(call results,twlane)/3_3_place_gp.odb.v
+	$(call orfs,twlane) 3_3_place_gp.odb.v
+	cp $(call results,twlane)/3_3_place_gp.odb.v $(PLACED_VIEWS)/6_final.v
 
+# These results take the place of the release flow's in the same folder, so the top's stamps are removed
+# and every stage of the release flow runs again after them.
 minke-synth-placed: twlane-placed-views
+	rm -f $(addprefix $(call stamps,minke)/,$(STAGES))
 	$(call orfs,minke) LANE_VIEWS=$(PLACED_VIEWS) $(synth_steps)
+
+# The top is taken on through detailed placement, since its keep-outs hold only once the cells are legal:
+# global placement leaves cells on the edges of the macros' halos and the tie cells on the SRAM pins. It
+# starts from the netlist of minke-synth-placed.
+minke-place-placed:
+	rm -f $(addprefix $(call stamps,minke)/,$(STAGES))
+	$(call orfs,minke) LANE_VIEWS=$(PLACED_VIEWS) $(floorplan_steps) $(global_place_steps) $(place_steps)
 
 # ECO
 # The last misses of the routed top, mended on its database by flow/minke/eco.tcl in the flow variant eco,
@@ -209,14 +223,17 @@ picture:
 	  openroad -gui -no_init -no_splash scripts/picture.tcl
 
 # CHECKS
-# CI holds the lane after global placement, sign-off both levels after detailed placement.
+# CI holds the lane after global placement and the top after detailed placement, sign-off both levels
+# after detailed placement. CHECK_ODB names another database, such as a copy that a case in tests/cases
+# has changed.
 BLOCK ?= twlane
 CHECK_STAGE ?= 3_3_place_gp
+CHECK_ODB ?= $(call results,$(BLOCK))/$(CHECK_STAGE).odb
 
 .PHONY: check-floorplan
 check-floorplan:
 	$(call orfs,$(BLOCK)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  CHECK_ODB=$(CURDIR)/$(call results,$(BLOCK))/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) RUN_LOG_NAME_STEM=check_floorplan
 
 include flow/checks.mk
 include flow/views.mk

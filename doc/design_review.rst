@@ -65,7 +65,8 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
      - The 512x64 pins lie on the bottom edge in R0, so at the north edge a flipped macro faces the pad ring.
      - medium
      - R0, MY for mirrored partners.
-     - CI floorplan check (orientation, pin sides)
+     - CI floorplan check on the placed top (macro orientation), which fails on a copy in which
+       ``tests/cases/check_floorplan_history_flipped.tcl`` puts a 512x64 macro in MX
    * - R8
      - The unit estimates summed to 15,000 top cells, not 14,000, and the loop multipliers were left out.
      - medium

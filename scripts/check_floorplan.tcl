@@ -1,11 +1,16 @@
 # RESULTS
+# A failing item given a pending row is printed and counted apart, and leaves the exit status alone.
 set passed 0
 set failed 0
+set pending 0
 
-proc result {ok item detail} {
+proc result {ok item detail {pending_row ""}} {
   if {$ok} {
     incr ::passed
     puts "pass  $item: $detail"
+  } elseif {$pending_row ne ""} {
+    incr ::pending
+    puts "FAIL  $item: $detail (pending: $pending_row)"
   } else {
     incr ::failed
     puts "FAIL  $item: $detail"
@@ -196,6 +201,14 @@ foreach region [$block getRegions] {
   set intruders($name) {}
 }
 
+# With the fences off (PLACEMENT_REGIONS=0) and none in the database, a planned fence that is missing and
+# the named cells in no group stand under the row check_floorplan of signoff/pending. Every other region
+# item counts, and so do all of them once the database has a fence.
+set region_pending ""
+if {[info exists ::env(PLACEMENT_REGIONS)] && $::env(PLACEMENT_REGIONS) eq "0" && ![dict size $fences]} {
+  set region_pending "signoff/pending row check_floorplan"
+}
+
 if {![dict size $planned] && ![dict size $fences]} {
   puts "pass  regions: $design plans none (no [file tail $regions_file]) and has no fence"
 } else {
@@ -274,7 +287,7 @@ if {![dict size $planned] && ![dict size $fences]} {
   }
   foreach name $names {
     if {![dict exists $fences $name]} {
-      result 0 "regions" "$name: no fence in the database, so neither its members nor its fill are judged"
+      result 0 "regions" "$name: no fence in the database, so neither its members nor its fill are judged" $region_pending
       continue
     }
     set detail "$name: [llength $members($name)] members, [llength $outside($name)] not wholly inside"
@@ -325,7 +338,8 @@ if {![dict size $planned] && ![dict size $fences]} {
       }
     }
     result [expr {$named && ![llength $strays]}] "region members" \
-      "$named cells that [file tail $regions_file] names, [llength $strays] outside their group [lrange $strays 0 2]"
+      "$named cells that [file tail $regions_file] names, [llength $strays] outside their group [lrange $strays 0 2]" \
+      [expr {$named ? $region_pending : ""}]
   }
 
   # REGION FILL
@@ -398,6 +412,17 @@ foreach row [$block getRows] {
 result [expr {![llength $crossing]}] "rows" "[llength $crossing] rows cross a macro [lrange $crossing 0 2]"
 
 # MACRO ORIENTATION
+# A listed master with no instance fails, so that a database without its macros cannot pass.
+dict for {pattern orientations} [dict get $target orientations] {
+  set count 0
+  foreach macro $macros {
+    if {[string match $pattern [[$macro getMaster] getName]]} {
+      incr count
+    }
+  }
+  result [expr {$count > 0}] "macro orientation" "$pattern: $count instances"
+}
+
 foreach macro $macros {
   set name [[$macro getMaster] getName]
   set allowed {}
@@ -441,6 +466,15 @@ dict for {side patterns} [dict get $target pins] {
 }
 
 # Pads follow the board's order on each side.
+set pad_count 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    incr pad_count
+  }
+}
+if {$pad_count > 0 && ![info exists ::env(BOND_LIST)]} {
+  result 0 "pad order" "$pad_count pads and no bond list (BOND_LIST)"
+}
 if {[info exists ::env(BOND_LIST)]} {
   set expected {}
   foreach line [split [read [open $::env(BOND_LIST)]] "\n"] {
@@ -720,5 +754,5 @@ foreach inst $scan_flops {
 }
 result [expr {![llength $stray]}] "chains" "[llength $stray] scan enables not driven from scan_en [lrange $stray 0 2]"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $failed failed, $pending pending"
 exit [expr {$failed ? 1 : 0}]

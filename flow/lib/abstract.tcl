@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # One corner is loaded in this session: with several, every view gets the slow clock-to-output.
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# CI has only the placed lane, whose views serve the top's synthesis and nothing later.
+# CI has only the placed lane, whose views serve the top up to its detailed placement and nothing later.
 if {[info exists ::env(VIEW_SOURCE)]} {
   read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
   source $::env(PLATFORM_DIR)/setRC.tcl
