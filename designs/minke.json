@@ -84,7 +84,8 @@
       "+test=reset_ports",
       "+test=pps",
       "+test=records",
-      "+test=framing"
+      "+test=framing",
+      "+test=bus_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,11 @@ package minke_model;
   localparam longint NOMINAL_INCREMENT = 64'sd186413511;
   localparam int TIME_HISTORY = 4096;
 
+  // The chip takes a register access within these cycles of the bench's
+  // snapshot of it, STARTUP a little before the counters of the set crossing.
+  localparam int ACCESS_FROM = -3;
+  localparam int ACCESS_TO = 4;
+
   // RECORD STATES
   localparam int FREE = 0;
   localparam int CAPTURE = 1;
@@ -80,9 +85,6 @@ package minke_model;
     bit          smp_in_reset;
     int          word_count;
     logic [15:0] words [6];
-    bit          error_frame;
-    bit          error_length;
-    int          partial_sets;         // partial sets dropped since the last set
 
     // SET CROSSING
     bit          in_reset;
@@ -98,6 +100,23 @@ package minke_model;
     logic [15:0] sets_dropped;
     logic [3:0]  breaks;
     bit          breaks_loss_known;
+
+    // BUS ERRORS
+    // A frame or length error reaches the registers at a clk edge between
+    // first and last. The model applies it at last, and a register access that
+    // may fall in the window leaves the bits that it changes unknown.
+    typedef struct {
+      longint first;
+      longint last;
+      bit     length;
+    } bus_error_t;
+
+    bus_error_t  bus_errors [$];       // errors not applied yet, in order
+    longint      error_last [2];       // window end of the last frame and length error
+    longint      breaks_settled [2];   // window end of the last error that set BREAKS[0] or [1]
+    longint      dropped_settled;
+    longint      good_settled;
+    bit [1:0]    breaks_error_known;
 
     // LANES
     longint      delay [LANES][TAPS];
@@ -221,9 +240,6 @@ package minke_model;
 
       smp_in_reset = 1;
       word_count = 0;
-      error_frame = 0;
-      error_length = 0;
-      partial_sets = 0;
       for (int w = 0; w < 6; w++) words[w] = 0;
 
       in_reset = 1;
@@ -239,6 +255,13 @@ package minke_model;
       sets_dropped = 0;
       breaks = 0;
       breaks_loss_known = 0;
+
+      bus_errors.delete();
+      error_last = '{-1000, -1000};
+      breaks_settled = '{-1000, -1000};
+      dropped_settled = -1000;
+      good_settled = -1000;
+      breaks_error_known = 2'b11;
 
       loop_break();
       for (int l = 0; l < LOOPS; l++) current_prev[l] = 0;
@@ -386,6 +409,9 @@ package minke_model;
         good_sets_known = 0;
       end
 
+      // bus errors
+      while (bus_errors.size() > 0 && bus_errors[0].last <= e) apply_error(bus_errors.pop_front());
+
       time_ns_history[e % TIME_HISTORY] = counter >>> 24;
       time_known_history[e % TIME_HISTORY] = time_known;
     endfunction
@@ -408,19 +434,16 @@ package minke_model;
     endfunction
 
     // SAMPLE FRAMING
-    // Returns 1 when the word completes a set.
+    // Returns 1 when the word completes a set, and tells whether the word
+    // itself is a frame error or drops a partial set.
     function bit take_word(bit frame, logic [15:0] data, output logic [95:0] set_data,
-                           output bit set_error_frame, output bit set_error_length, output int set_partials);
+                           output bit error_frame, output bit error_length);
       set_data = '0;
-      set_error_frame = 0;
-      set_error_length = 0;
-      set_partials = 0;
+      error_frame = 0;
+      error_length = 0;
       if (smp_in_reset) return 0;
       if (frame) begin
-        if (word_count != 0) begin
-          error_length = 1;
-          partial_sets++;
-        end
+        if (word_count != 0) error_length = 1;
         words[0] = data;
         word_count = 1;
       end else if (word_count == 0) begin
@@ -432,12 +455,6 @@ package minke_model;
       end
       if (word_count < 6) return 0;
       for (int c = 0; c < 6; c++) set_data[16*c +: 16] = words[c];
-      set_error_frame = error_frame;
-      set_error_length = error_length;
-      set_partials = partial_sets;
-      error_frame = 0;
-      error_length = 0;
-      partial_sets = 0;
       word_count = 0;
       return 1;
     endfunction
@@ -445,9 +462,47 @@ package minke_model;
     function void sample_reset();
       smp_in_reset = 1;
       word_count = 0;
-      error_frame = 0;
-      error_length = 0;
-      partial_sets = 0;
+    endfunction
+
+    // BUS ERROR
+    // The bench gives the window of clk edges in which the error must reach
+    // BREAKS, SETS_DROPPED and GOOD_SETS.
+    function void bus_error(bit length, longint first, longint last);
+      bus_error_t error;
+      if (in_reset) return;
+      error.first = first;
+      error.last = last;
+      error.length = length;
+      bus_errors.push_back(error);
+    endfunction
+
+    // A break like an overrun, so the next loaded set restarts.
+    function void apply_error(bus_error_t error);
+      int kind = error.length;
+      if (!breaks[kind]) breaks_settled[kind] = error.last;
+      breaks[kind] = 1;
+      error_last[kind] = error.last;
+      if (error.length && sets_dropped != 16'hFFFF) begin
+        sets_dropped++;
+        dropped_settled = error.last;
+      end
+      if (good_sets != 0 || !good_sets_known) good_settled = error.last;
+      good_sets = 0;
+      good_sets_known = 1;
+      pending_restart = 1;
+    endfunction
+
+    // Whether an access at at_cycle may meet a change in the window that ended at settled.
+    function bit unsettled(longint settled, longint at_cycle);
+      return settled >= at_cycle + ACCESS_FROM;
+    endfunction
+
+    // Whether an error not applied yet may reach the registers before an access at at_cycle.
+    function bit error_ahead(longint at_cycle, int kind);
+      foreach (bus_errors[i]) begin
+        if (bus_errors[i].first <= at_cycle + ACCESS_TO && (kind < 0 || bus_errors[i].length == kind)) return 1;
+      end
+      return 0;
     endfunction
 
     // LANE STEP
@@ -699,8 +754,7 @@ package minke_model;
 
     // SET
     // Processes a set whose cycle 0 is c0 and returns the expected outcome.
-    function set_outcome_t load_set(longint c0, logic [95:0] set_data, bit set_error_frame, bit set_error_length,
-                                    int set_partials);
+    function set_outcome_t load_set(longint c0, logic [95:0] set_data);
       set_outcome_t outcome;
       bit sample_loss;
       bit loss_bit_known;
@@ -719,12 +773,6 @@ package minke_model;
       if (in_reset) return outcome;
 
       // crossing
-      if (set_error_frame) breaks[0] = 1;
-      if (set_error_length) begin
-        breaks[1] = 1;
-        sets_dropped = 16'(saturate(longint'(sets_dropped) + longint'(set_partials), 17));
-      end
-      if (set_error_frame || set_error_length) pending_restart = 1;
       if (have_last && c0 - last_c0 < 80) begin
         breaks[2] = 1;
         if (sets_dropped != 16'hFFFF) sets_dropped++;
@@ -787,6 +835,9 @@ package minke_model;
         8'h06: begin
           breaks = breaks & ~data[3:0];
           if (data[3]) breaks_loss_known = 1;
+          for (int k = 0; k < 2; k++) begin
+            if (data[k]) breaks_error_known[k] = !unsettled(error_last[k], at_cycle) && !error_ahead(at_cycle, k);
+          end
         end
         8'h08: rec_control(data);
         8'h13: pps_cycles_lo = data;
@@ -857,6 +908,10 @@ package minke_model;
       end
     endfunction
 
+    function bit good_unsettled(longint at_cycle);
+      return unsettled(good_settled, at_cycle) || ((good_sets != 0 || !good_sets_known) && error_ahead(at_cycle, -1));
+    endfunction
+
     // REGISTER READ
     function register_t read_register(longint at_cycle, logic [7:0] address);
       register_t result;
@@ -874,18 +929,25 @@ package minke_model;
         8'h02: begin
           result.value[0] = good_sets < TAPS + 1;
           result.value[1] = sample_k <= 401;
-          if (!good_sets_known) result.known[0] = 0;
+          if (!good_sets_known || good_unsettled(at_cycle)) result.known[0] = 0;
         end
         8'h04: result.value = set_count;
         8'h05: begin
           result.value = good_sets;
-          if (!good_sets_known) result.known = 0;
+          if (!good_sets_known || good_unsettled(at_cycle)) result.known = 0;
         end
         8'h06: begin
           result.value[3:0] = breaks;
           if (!breaks_loss_known) result.known[3] = 0;
+          for (int k = 0; k < 2; k++) begin
+            if (!breaks_error_known[k] || unsettled(breaks_settled[k], at_cycle) || (!breaks[k] && error_ahead(at_cycle, k)))
+              result.known[k] = 0;
+          end
         end
-        8'h07: result.value = sets_dropped;
+        8'h07: begin
+          result.value = sets_dropped;
+          if (unsettled(dropped_settled, at_cycle) || (sets_dropped != 16'hFFFF && error_ahead(at_cycle, 1))) result.known = 0;
+        end
         8'h08: result.value = 0;
         8'h09: begin
           result.value[1:0] = record_state[0];

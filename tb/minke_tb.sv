@@ -241,7 +241,10 @@ module minke_tb;
     SLOT_UNFRAMED,
     SLOT_OVERRUN,
     SLOT_EMPTY,
-    SLOT_BURST
+    SLOT_BURST,
+    SLOT_LONE,
+    SLOT_CUT,
+    SLOT_STUCK
   } slot_kind_t;
 
   slot_kind_t  slot_plan [$];
@@ -300,6 +303,13 @@ module minke_tb;
         place_set(17, 1, extra);
       end
       SLOT_BURST: for (int e = 0; e < SLOT_EDGES; e++) place(e, 1, 16'($urandom));
+      SLOT_LONE: place(5, 0, 16'($urandom));
+      SLOT_CUT: begin
+        place(5, 1, sample[0]);
+        place(6, 0, sample[1]);
+        place(7, 1, sample[0]);
+      end
+      SLOT_STUCK: for (int e = 0; e < SLOT_EDGES; e++) place(e, 0, 16'($urandom));
       default: ;
     endcase
   endfunction
@@ -311,15 +321,13 @@ module minke_tb;
     bit          ambiguous;
     longint      slot;
     logic [95:0] data;
-    bit          error_frame;
-    bit          error_length;
-    int          partial_sets;
   } pending_set_t;
 
   pending_set_t set_queue [$];
   longint       smp_accept_from = 64'h7FFF_FFFF_FFFF_FFFF;
   longint       first_framed_edge = -1;     // first framed word taken since the last release
   int           sets_sent = 0;
+  int           errors_sent = 0;            // words that are a frame or length error
 
   // Cycle 0 is the second clk edge after the toggle edge. When the toggle
   // edge meets a clk edge, either neighbour can be cycle 0.
@@ -348,25 +356,30 @@ module minke_tb;
     return t >= reset_from && t < reset_to;
   endfunction
 
-  // Takes the word that the chip sampled at edge index.
+  // Takes the word that the chip sampled at edge index. A frame or length
+  // error must reach the registers within two sample clock periods and four
+  // clk periods of that edge.
   function automatic void take_word(longint index);
     logic [95:0] set_data;
     bit error_frame;
     bit error_length;
-    int partial_sets;
+    longint sampled;
     pending_set_t entry;
-    if (model == null || reset_at(smp_edge_time(index)) || index < smp_accept_from) return;
-    if (sample_stopped(smp_edge_time(index))) return;
+    sampled = smp_edge_time(index);
+    if (model == null || reset_at(sampled) || index < smp_accept_from) return;
+    if (sample_stopped(sampled)) return;
     if (smp_frame && first_framed_edge < 0) first_framed_edge = index;
-    if (model.take_word(smp_frame, smp_data, set_data, error_frame, error_length, partial_sets)) begin
+    if (model.take_word(smp_frame, smp_data, set_data, error_frame, error_length)) begin
       cycle_zero(smp_edge_time(index + 2), entry.c0, entry.ambiguous, entry.c0_other);
       entry.slot = index / slot_edges;
       entry.data = set_data;
-      entry.error_frame = error_frame;
-      entry.error_length = error_length;
-      entry.partial_sets = partial_sets;
       set_queue.push_back(entry);
       sets_sent++;
+    end
+    if (error_frame || error_length) begin
+      model.bus_error(error_length, (sampled - CLK_START) / clk_period + 1,
+                      (sampled + 2 * SMP_PERIOD + 4 * clk_period - CLK_START) / clk_period);
+      errors_sent++;
     end
   endfunction
 
@@ -464,7 +477,7 @@ module minke_tb;
 
   function automatic void process_set(pending_set_t entry);
     set_outcome_t outcome;
-    outcome = model.load_set(entry.c0, entry.data, entry.error_frame, entry.error_length, entry.partial_sets);
+    outcome = model.load_set(entry.c0, entry.data);
     if (scan_out !== 4'b0000) fail($sformatf("scan_out %b outside test mode", scan_out));
     if (!outcome.loaded) return;
     sets_loaded++;
@@ -1822,6 +1835,96 @@ module minke_tb;
     require(trip6_sets >= 3 && masked_arrival_sets >= 1, "arrivals both masked and unmasked after breaks");
   endtask
 
+  // BUS ERRORS WITHOUT A LATER SET
+  // Each case reads the break registers while no set completes after the
+  // error, then checks that sets resume with a restart.
+  logic [15:0] dropped_expected = 0;
+  int          sent_before = 0;
+
+  task automatic expect_breaks(logic [15:0] breaks, logic [15:0] good_sets, string reason);
+    expect_reg(8'h06, breaks, reason);
+    expect_reg(8'h07, dropped_expected, reason);
+    expect_reg(8'h05, good_sets, reason);
+    check_reg(8'h04);
+    check_reg(8'h02);
+    require(sent_at_snapshot == sent_before, $sformatf("no set sent before the reads after %s", reason));
+  endtask
+
+  task automatic resume_sets(string reason);
+    int loaded;
+    loaded = sets_loaded;
+    slot_default = SLOT_NORMAL;
+    wait_sets(3);
+    check_reg(8'h05);
+    if (ring_value !== 16'(sets_at_snapshot - loaded))
+      fail($sformatf("GOOD_SETS reads %0d after %0d sets that follow %s", ring_value, sets_at_snapshot - loaded, reason));
+    expect_reg(8'h29, 16'h0000, $sformatf("loops restarted by the first set after %s", reason));
+    check_reg(8'h06);
+    write_reg(8'h06, 16'h000F);
+  endtask
+
+  // Silence until sample loss, then a cleared BREAKS and one slot of the given kind.
+  task automatic error_after_loss(slot_kind_t kind);
+    int errors;
+    slot_default = SLOT_EMPTY;
+    wait_slots(3);
+    write_reg(8'h06, 16'h000F);
+    expect_reg(8'h06, 16'h0000, "BREAKS after a clearing write in silence");
+    sent_before = sets_sent;
+    errors = errors_sent;
+    slot_plan.push_back(kind);
+    while (errors_sent == errors) #(SMP_PERIOD);
+  endtask
+
+  task automatic test_bus_errors();
+    longint stuck_from;
+    longint next_slot;
+
+    wait_sets(55);
+    check_reg(8'h29);
+    require(ring_value != 0, "a decimated sample before the first break");
+    write_reg(8'h06, 16'h000F);
+    check_reg(8'h05);
+    require(ring_value >= 4, "four sets since the last break");
+    expect_reg(8'h06, 16'h0000, "BREAKS after a clearing write");
+    expect_reg(8'h07, 16'h0000, "SETS_DROPPED with no error yet");
+
+    // smp_frame held low under valid words for 80 us
+    stuck_from = $time;
+    slot_default = SLOT_STUCK;
+    wait_slots(3);
+    sent_before = sets_sent;
+    expect_breaks(16'h0009, 16'h0000, "smp_frame held low");
+    repeat (2) expect_reg(8'h06, 16'h0009, "smp_frame held low");
+    wait_until(stuck_from + 80 * slot_ps);
+    resume_sets("smp_frame held low");
+
+    // a long set, then silence; GOOD_SETS is read between its frame error and sample loss
+    next_slot = ($time - SMP_START) / slot_ps + 1;
+    wait_until(SMP_START + next_slot * slot_ps + 200000);
+    slot_plan.push_back(SLOT_LONG);
+    slot_default = SLOT_EMPTY;
+    expect_reg(8'h05, 16'h0000, "a long set then silence, before sample loss");
+    require(ring_expected.known == 16'hFFFF && ring_expected.value == 16'h0000,
+            "GOOD_SETS read after the long set and before sample loss");
+    sent_before = sent_at_snapshot;
+    expect_breaks(16'h0009, 16'h0000, "a long set then silence");
+    resume_sets("a long set");
+
+    // one word without smp_frame, then silence
+    error_after_loss(SLOT_LONE);
+    expect_breaks(16'h0001, 16'h0000, "a lone word without smp_frame then silence");
+    resume_sets("a lone word without smp_frame");
+
+    // a short set, then silence; the framed word that starts the next set drops the rest
+    error_after_loss(SLOT_CUT);
+    dropped_expected++;
+    expect_breaks(16'h0002, 16'h0000, "a short set then silence");
+    dropped_expected++;
+    resume_sets("a short set");
+    expect_reg(8'h07, dropped_expected, "a partial set dropped by the next framed word");
+  endtask
+
   // MAIN
   longint watchdog_ps = 0;
 
@@ -1851,6 +1954,7 @@ module minke_tb;
       "reset_ports": test_reset_ports();
       "pps": test_pps();
       "framing": test_framing();
+      "bus_errors": test_bus_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_sets(30);
