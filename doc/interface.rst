@@ -118,6 +118,10 @@ The set toggle changes on the second ``smp_clk`` rising edge after the edge that
 a set. Cycle 0 of the set is the second ``clk`` rising edge after that change, when the synchronizer
 output takes it.
 
+A frame error or a dropped partial set is reported whether or not a set follows. BREAKS, SETS_DROPPED and
+GOOD_SETS show it within two ``smp_clk`` and four ``clk`` periods of the ``smp_clk`` edge that samples the
+word, and the next loaded set restarts the count of good sets.
+
 Trips
 -----
 

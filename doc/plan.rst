@@ -53,11 +53,11 @@ the incremental-quantity path and the record writer.
    * - ``smp_rx``
      - smp_clk
      - capture registers at the pads, set assembly, frame and length check, two set buffers, a toggle per
-       set
+       set and one for each kind of error
    * - ``set_cdc``
      - clk
-     - toggle synchronizer, qualified load of the 96-bit set, overrun, frame, sample-loss flags, good
-       sets since the last break
+     - toggle synchronizers, qualified load of the 96-bit set, frame, length, overrun and sample-loss
+       flags, good sets since the last break
    * - ``bus_station``
      - clk
      - one registered station of a long bus
@@ -435,9 +435,9 @@ Clocks, resets and modes
      - 22.222 ns
      - rd_clk_div inverted, so that its rising edge falls mid-data
 
-The crossings are the set toggle with its two set buffers (smp_clk to clk), the ring request and
-acknowledge pair with their held address and data (ring_clk and clk), ``rd_ready`` into rd_clk_div, PPS,
-and the resets. clk to rd_clk_div is synchronous and timed.
+The crossings are the set toggle with its two set buffers and the frame-error and length-error toggles
+(smp_clk to clk), the ring request and acknowledge pair with their held address and data (ring_clk and
+clk), ``rd_ready`` into rd_clk_div, PPS, and the resets. clk to rd_clk_div is synchronous and timed.
 
 The tree builder puts the lanes on the macro tree, which reached them about 0.8 ns ahead of the core's
 registers in run 010, and each lane adds its own insertion behind its pin (0.75 ns at slow, 0.34 ns at

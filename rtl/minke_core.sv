@@ -101,14 +101,10 @@ module minke_core (
 
   // SAMPLE INPUT
   logic        set_toggle;
+  logic        frame_toggle;
+  logic        length_toggle;
   logic [95:0] buffer_data_0;
   logic [95:0] buffer_data_1;
-  logic        buffer_frame_error_0;
-  logic        buffer_frame_error_1;
-  logic        buffer_length_error_0;
-  logic        buffer_length_error_1;
-  logic [15:0] buffer_dropped_0;
-  logic [15:0] buffer_dropped_1;
 
   smp_rx u_smp_rx (
     .smp_clk(smp_clk_root),
@@ -117,14 +113,10 @@ module minke_core (
     .smp_valid(smp_valid),
     .smp_data(smp_data),
     .set_toggle(set_toggle),
+    .frame_toggle(frame_toggle),
+    .length_toggle(length_toggle),
     .buffer_data_0(buffer_data_0),
-    .buffer_data_1(buffer_data_1),
-    .buffer_frame_error_0(buffer_frame_error_0),
-    .buffer_frame_error_1(buffer_frame_error_1),
-    .buffer_length_error_0(buffer_length_error_0),
-    .buffer_length_error_1(buffer_length_error_1),
-    .buffer_dropped_0(buffer_dropped_0),
-    .buffer_dropped_1(buffer_dropped_1)
+    .buffer_data_1(buffer_data_1)
   );
 
   // REGISTER BUS
@@ -223,14 +215,10 @@ module minke_core (
     .clk(clk),
     .rst_n(core_rst_n),
     .set_toggle(set_toggle),
+    .frame_toggle(frame_toggle),
+    .length_toggle(length_toggle),
     .buffer_data_0(buffer_data_0),
     .buffer_data_1(buffer_data_1),
-    .buffer_frame_error_0(buffer_frame_error_0),
-    .buffer_frame_error_1(buffer_frame_error_1),
-    .buffer_length_error_0(buffer_length_error_0),
-    .buffer_length_error_1(buffer_length_error_1),
-    .buffer_dropped_0(buffer_dropped_0),
-    .buffer_dropped_1(buffer_dropped_1),
     .set_valid(set_valid),
     .set_data(set_data),
     .set_restart(set_restart),

@@ -5,14 +5,10 @@ module set_cdc #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        set_toggle,
+  input  logic        frame_toggle,
+  input  logic        length_toggle,
   input  logic [95:0] buffer_data_0,
   input  logic [95:0] buffer_data_1,
-  input  logic        buffer_frame_error_0,
-  input  logic        buffer_frame_error_1,
-  input  logic        buffer_length_error_0,
-  input  logic        buffer_length_error_1,
-  input  logic [15:0] buffer_dropped_0,
-  input  logic [15:0] buffer_dropped_1,
   output logic        set_valid,
   output logic [95:0] set_data,
   output logic        set_restart,
@@ -56,6 +52,43 @@ module set_cdc #(
   // High in cycle 0 of every set
   assign set_seen = toggle_synced ^ toggle_previous;
 
+  // ERROR TOGGLE SYNCHRONIZERS
+  // A frame error or a dropped partial set is seen one cycle after its
+  // toggle leaves the synchronizer, as a set is.
+  logic frame_synced;
+  logic frame_previous;
+  logic frame_seen;
+  logic length_synced;
+  logic length_previous;
+  logic length_seen;
+
+  sync_cell #(.STAGES(2), .RESET_VALUE(1'b0)) u_frame_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(frame_toggle),
+    .q(frame_synced)
+  );
+
+  sync_cell #(.STAGES(2), .RESET_VALUE(1'b0)) u_length_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(length_toggle),
+    .q(length_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_previous <= 1'b0;
+      length_previous <= 1'b0;
+    end else begin
+      frame_previous <= frame_synced;
+      length_previous <= length_synced;
+    end
+  end
+
+  assign frame_seen = frame_synced ^ frame_previous;
+  assign length_seen = length_synced ^ length_previous;
+
   // BUFFER SELECT
   // The buffers cross without synchronizers as qualified data. They are selected
   // by the synchronized toggle and loaded only at edge 1, enabled by its change.
@@ -64,23 +97,8 @@ module set_cdc #(
   // follows the toggle by two to three core cycles, so the buffer is stable at
   // the load.
   logic [95:0] incoming_data;
-  logic        incoming_frame_error;
-  logic        incoming_length_error;
-  logic [15:0] incoming_dropped;
 
-  always_comb begin
-    if (toggle_synced) begin
-      incoming_data = buffer_data_0;
-      incoming_frame_error = buffer_frame_error_0;
-      incoming_length_error = buffer_length_error_0;
-      incoming_dropped = buffer_dropped_0;
-    end else begin
-      incoming_data = buffer_data_1;
-      incoming_frame_error = buffer_frame_error_1;
-      incoming_length_error = buffer_length_error_1;
-      incoming_dropped = buffer_dropped_1;
-    end
-  end
+  assign incoming_data = toggle_synced ? buffer_data_0 : buffer_data_1;
 
   // SET SPACING
   logic [7:0] since_set;          // cycles since cycle 0 of the last loaded set, saturating
@@ -117,8 +135,10 @@ module set_cdc #(
   logic        loss_pending;      // a sample-loss break since the last loaded set
   logic [15:0] good_sets;
   logic        restart;
+  logic        set_break;         // a break of any kind in this cycle
 
-  assign restart = break_pending | incoming_frame_error | incoming_length_error;
+  assign restart = break_pending;
+  assign set_break = overrun | timeout | frame_seen | length_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,10 +146,10 @@ module set_cdc #(
       loss_pending <= 1'b0;
       good_sets <= '0;
     end else begin
-      if (set_load) begin
-        break_pending <= 1'b0;
-      end else if (overrun || timeout) begin
+      if (set_break) begin
         break_pending <= 1'b1;
+      end else if (set_load) begin
+        break_pending <= 1'b0;
       end
 
       if (set_load) begin
@@ -138,7 +158,7 @@ module set_cdc #(
         loss_pending <= 1'b1;
       end
 
-      if (overrun || timeout) begin
+      if (set_break) begin
         good_sets <= '0;
       end else if (set_load && restart) begin
         good_sets <= 16'd1;
@@ -186,8 +206,8 @@ module set_cdc #(
   assign select_sets_dropped = (reg_address == ADDR_SETS_DROPPED);
   assign breaks_clear = reg_valid & reg_write & select_breaks;
 
-  // Partial sets dropped in the sample domain come with the next set, loaded or not
-  assign dropped_sum = {1'b0, sets_dropped} + {1'b0, incoming_dropped} + {16'd0, overrun};
+  // A partial set dropped in the sample domain and an overrun set can count in one cycle
+  assign dropped_sum = {1'b0, sets_dropped} + {16'd0, length_seen} + {16'd0, overrun};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,14 +220,12 @@ module set_cdc #(
       end
 
       // An event in the cycle of a clearing write stays set
-      breaks[0] <= (breaks[0] & ~(breaks_clear & reg_write_data[0])) | (set_seen & incoming_frame_error);
-      breaks[1] <= (breaks[1] & ~(breaks_clear & reg_write_data[1])) | (set_seen & incoming_length_error);
+      breaks[0] <= (breaks[0] & ~(breaks_clear & reg_write_data[0])) | frame_seen;
+      breaks[1] <= (breaks[1] & ~(breaks_clear & reg_write_data[1])) | length_seen;
       breaks[2] <= (breaks[2] & ~(breaks_clear & reg_write_data[2])) | overrun;
       breaks[3] <= (breaks[3] & ~(breaks_clear & reg_write_data[3])) | timeout;
 
-      if (set_seen) begin
-        sets_dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-      end
+      sets_dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
     end
   end
 

@@ -6,14 +6,10 @@ module smp_rx (
   input  logic        smp_valid,
   input  logic [15:0] smp_data,
   output logic        set_toggle,
+  output logic        frame_toggle,
+  output logic        length_toggle,
   output logic [95:0] buffer_data_0,
-  output logic [95:0] buffer_data_1,
-  output logic        buffer_frame_error_0,
-  output logic        buffer_frame_error_1,
-  output logic        buffer_length_error_0,
-  output logic        buffer_length_error_1,
-  output logic [15:0] buffer_dropped_0,
-  output logic [15:0] buffer_dropped_1
+  output logic [95:0] buffer_data_1
 );
 
   // CAPTURE AT THE PADS
@@ -36,9 +32,8 @@ module smp_rx (
   // FRAME AND LENGTH CHECK
   logic [2:0] word_index;         // next word position, 0 expects a framed word
   logic       write_select;       // buffer being assembled
-  logic       frame_error;        // sticky since the last complete set
-  logic       length_error;       // sticky since the last complete set
-  logic [15:0] dropped;           // partial sets dropped since the last complete set
+  logic       frame_error;        // the word checked at the last edge was a frame error
+  logic       length_error;       // the word checked at the last edge dropped a partial set
 
   logic       word_store;
   logic [2:0] word_position;
@@ -60,7 +55,6 @@ module smp_rx (
       write_select <= 1'b0;
       frame_error <= 1'b0;
       length_error <= 1'b0;
-      dropped <= '0;
     end else begin
       if (set_complete) begin
         word_index <= 3'd0;
@@ -72,22 +66,8 @@ module smp_rx (
         write_select <= ~write_select;
       end
 
-      // The errors travel with the next complete set
-      if (set_complete) begin
-        frame_error <= 1'b0;
-        length_error <= 1'b0;
-        dropped <= '0;
-      end else begin
-        if (frame_missing) begin
-          frame_error <= 1'b1;
-        end
-        if (set_short) begin
-          length_error <= 1'b1;
-          if (dropped != 16'hFFFF) begin
-            dropped <= dropped + 16'd1;
-          end
-        end
-      end
+      frame_error <= frame_missing;
+      length_error <= set_short;
     end
   end
 
@@ -99,12 +79,6 @@ module smp_rx (
     if (!smp_rst_n) begin
       buffer_data_0 <= '0;
       buffer_data_1 <= '0;
-      buffer_frame_error_0 <= 1'b0;
-      buffer_frame_error_1 <= 1'b0;
-      buffer_length_error_0 <= 1'b0;
-      buffer_length_error_1 <= 1'b0;
-      buffer_dropped_0 <= '0;
-      buffer_dropped_1 <= '0;
     end else begin
       for (int w = 0; w < 6; w++) begin
         if (word_store && word_position == 3'(w) && !write_select) begin
@@ -113,17 +87,6 @@ module smp_rx (
         if (word_store && word_position == 3'(w) && write_select) begin
           buffer_data_1[16*w +: 16] <= capture_data;
         end
-      end
-
-      if (set_complete && !write_select) begin
-        buffer_frame_error_0 <= frame_error;
-        buffer_length_error_0 <= length_error;
-        buffer_dropped_0 <= dropped;
-      end
-      if (set_complete && write_select) begin
-        buffer_frame_error_1 <= frame_error;
-        buffer_length_error_1 <= length_error;
-        buffer_dropped_1 <= dropped;
       end
     end
   end
@@ -137,6 +100,22 @@ module smp_rx (
       set_toggle <= 1'b0;
     end else begin
       set_toggle <= write_select;
+    end
+  end
+
+  // ERROR TOGGLES
+  // Each frame error and each dropped partial set flips its toggle on the
+  // second sample clock edge after the edge that samples the word, as the set
+  // toggle follows the last word of a set. An error in the word after a
+  // complete set therefore flips one sample clock after that set's toggle,
+  // and the core sees the set first.
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      frame_toggle <= 1'b0;
+      length_toggle <= 1'b0;
+    end else begin
+      frame_toggle <= frame_toggle ^ frame_error;
+      length_toggle <= length_toggle ^ length_error;
     end
   end
 

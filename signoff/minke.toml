@@ -68,6 +68,11 @@ from = ["u_core.u_smp_rx.set_toggle"]
 reason = "the sample side flips its toggle once per assembled set, and the core takes it through a two-stage synchroniser before it loads the set"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_rx.frame_toggle", "u_core.u_smp_rx.length_toggle"]
+reason = "the sample side flips one toggle at each frame error and another at each dropped partial set, at most once per sample clock, and the core takes each through a two-stage synchroniser and counts every change"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_smp_rx.buffer_*"]
 reason = "each set buffer is written before its toggle flips and is not written again until the next set has filled the other buffer, six sample words later at least, so the core reads it after the synchronised toggle while it is stable"

@@ -77,9 +77,9 @@ set_max_delay 11.111 -ignore_clock_latency -from [get_ports {pps rd_ready rst_n 
 set_false_path -hold -from [get_ports {pps rd_ready rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
-# Samples: the set toggle enters a two-stage synchronizer on clk, and the set buffers are read only after
-# the synchronized toggle, at least two clk edges after the toggle flips. A bound of one clk period on
-# toggle and buffers keeps the buffers settled by then.
+# Samples: the set toggle and the frame-error and length-error toggles each enter a two-stage synchronizer
+# on clk, and the set buffers are read only after the synchronized set toggle, at least two clk edges after
+# it flips. A bound of one clk period on the toggles and buffers keeps the buffers settled by then.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
 
