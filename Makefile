@@ -198,11 +198,31 @@ eco_results := build/minke/results/$(PLATFORM)/minke/$(ECO_VARIANT)
 minke-eco:
 	mkdir -p $(eco_results)
 	$(call orfs,minke) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/minke/eco.tcl \
-	  ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) RUN_LOG_NAME_STEM=eco
+	  ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) RUN_LOG_NAME_STEM=eco \
+	  ECO_ANTENNA_REPORT=$(if $(ECO_ANTENNA_REPORT),$(abspath $(ECO_ANTENNA_REPORT)))
 	for name in 6_1_fill 6_final; do cp $(dir $(ECO_ODB))6_final.sdc $(eco_results)/$$name.sdc; done
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(eco_results)/1_2_yosys.v
 	$(call orfs,minke) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	flow/minke/seal_fill.sh $(eco_results)/6_final.gds $(eco_results)/6_final_sealed.gds
+
+# BUS LAYERS
+# The long nets of a routed top that still run on Metal1 or Metal2 away from their pins are routed again on
+# Metal3 to Metal5 by flow/minke/bus_layers_eco.tcl in the flow variant bus_layers, which then gets its
+# report, GDS, seal ring and fill like the ECO's. The ECO rounds run it on the round they keep when
+# BUS_LAYERS is 1; alone it starts from that round's variant unless BUS_LAYERS_ODB names another.
+BUS_LAYERS_ODB ?= build/minke/results/$(PLATFORM)/minke/$(shell cat build/minke/eco_variant 2>/dev/null || echo eco)/6_final.odb
+BUS_LAYERS_VARIANT ?= bus_layers
+bus_layers_results := build/minke/results/$(PLATFORM)/minke/$(BUS_LAYERS_VARIANT)
+
+.PHONY: minke-bus-layers
+minke-bus-layers:
+	mkdir -p $(bus_layers_results)
+	$(call orfs,minke) FLOW_VARIANT=$(BUS_LAYERS_VARIANT) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/minke/bus_layers_eco.tcl \
+	  BUS_LAYERS_ODB=$(abspath $(BUS_LAYERS_ODB)) RUN_LOG_NAME_STEM=bus_layers
+	for name in 6_1_fill 6_final; do cp $(dir $(BUS_LAYERS_ODB))6_final.sdc $(bus_layers_results)/$$name.sdc; done
+	cp $(dir $(BUS_LAYERS_ODB))1_2_yosys.v $(bus_layers_results)/1_2_yosys.v
+	$(call orfs,minke) FLOW_VARIANT=$(BUS_LAYERS_VARIANT) do-6_report do-gds
+	flow/minke/seal_fill.sh $(bus_layers_results)/6_final.gds $(bus_layers_results)/6_final_sealed.gds
 
 # REPORTS
 # The last database reached: final, routed or placed.
@@ -266,13 +286,16 @@ lane_results := build/twlane/results/$(PLATFORM)/twlane/base
 .PHONY: clean
 clean:
 	rm -rf $(foreach block,$(BLOCKS),build/$(block)/results build/$(block)/logs build/$(block)/reports \
-	  build/$(block)/objects $(call stamps,$(block))) build/minke/eco_variant build/signoff build/checks build/views
+	  build/$(block)/objects $(call stamps,$(block))) build/minke/eco_variant build/signoff build/checks build/views \
+	  build/antenna_strict
 
 # ECO ROUNDS
 # Round one (variant eco) starts from sign-off's parasitics of the routed top. Sign-off's parasitics,
 # electrical and slack checks then read its result; if any of them fails, round two (variant eco2)
-# starts from round one's database and those parasitics. The variant to sign off is written to
-# build/minke/eco_variant.
+# starts from round one's database and those parasitics. With BUS_LAYERS=1 the bus-layer stage then
+# takes the round kept (variant bus_layers). The strict antenna check reads the sealed GDS of the last
+# variant; if it fails, one more round (variant NAME_diodes) puts a diode at each gate that it reports.
+# The variant to sign off is written to build/minke/eco_variant.
 eco_check = signoff run signoff/minke.toml -D results=build/minke/results/$(PLATFORM)/minke/$(1) \
   --only parasitics,electrical,slack --out build/signoff/minke-$(1)
 
@@ -285,6 +308,21 @@ minke-eco-rounds:
 	else \
 	  $(MAKE) minke-eco ECO_VARIANT=eco2 ECO_ODB=build/minke/results/$(PLATFORM)/minke/eco/6_final.odb \
 	    ECO_SPEF_DIR=build/signoff/minke-eco/parasitics && echo eco2 > build/minke/eco_variant; \
+	fi
+	if [ "$(BUS_LAYERS)" = 1 ]; then \
+	  $(MAKE) minke-bus-layers BUS_LAYERS_ODB=build/minke/results/$(PLATFORM)/minke/$$(cat build/minke/eco_variant)/6_final.odb && \
+	  echo bus_layers > build/minke/eco_variant; \
+	fi
+	kept=$$(cat build/minke/eco_variant) && \
+	if ! scripts/antenna_strict --threads 8 --out build/antenna_strict/minke-$$kept \
+	    build/minke/results/$(PLATFORM)/minke/$$kept/6_final_sealed.gds minke > build/antenna-minke-$$kept.log 2>&1; then \
+	  cat build/antenna-minke-$$kept.log; \
+	  { [ -d build/signoff/minke-$$kept/parasitics ] || signoff run signoff/minke.toml --only parasitics \
+	      -D results=build/minke/results/$(PLATFORM)/minke/$$kept --out build/signoff/minke-$$kept; } && \
+	  $(MAKE) minke-eco ECO_VARIANT=$${kept}_diodes ECO_ODB=build/minke/results/$(PLATFORM)/minke/$$kept/6_final.odb \
+	    ECO_SPEF_DIR=build/signoff/minke-$$kept/parasitics \
+	    ECO_ANTENNA_REPORT=build/antenna_strict/minke-$$kept/antenna_strict.lyrdb && \
+	  echo $${kept}_diodes > build/minke/eco_variant; \
 	fi
 
 # A development run can leave checks out or record its figures, e.g. TOP_SIGNOFF_ARGS="--only ... --record";

@@ -1298,6 +1298,14 @@ net from a span of 50 um. On the placement without fences, global routing had no
 nets (run 020, from run 019's clock tree), 9 of 23 rows missed and no row had more than 2% of its wire off
 its layers. That layout has had no ECO and no sign-off.
 
+The detailed router has no layer range for one net, so a typed net can still leave its guides for Metal2,
+and the route stage's antenna repair routes some nets again after the guides are written. After the ECO
+rounds, a stage of its own (``flow/minke/bus_layers_eco.tcl``) therefore takes every typed net that runs
+over 50 um on Metal1 or Metal2 away from its pins, raises its Metal1 and Metal2 guides to Metal3 or
+Metal4, blocks Metal2 for one gcell to each side of its old runs for one detailed route, and routes it
+again. On the top of run 024 after its ECO it took 9 nets, the router left no violation, setup and hold
+did not move, and the bus plan's misses fell from 8 rows to 5, all on length.
+
 Lengths
 ~~~~~~~
 
@@ -2135,4 +2143,8 @@ reports:
 
 From the freeze on, a change to ``rtl/`` names in its commit the report, review finding or failing test
 that calls for it, and CI holds the testbench's runs, their coverage and the mutants on every commit
-(``make test``).
+(``make test``). One change has followed the freeze:
+
+* Frame errors, length errors and dropped partial sets cross to the core on toggles of their own and are
+  reported within a fixed bound of their word (commit f1125af). Before it they waited for the next
+  complete set, and ``+test=bus_errors`` failed (commit 3e92c34).

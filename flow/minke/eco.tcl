@@ -259,6 +259,75 @@ for {set round 0} {$round < 6} {incr round} {
 }
 utl::info FLW 946 "Inserted $count delay cells in front of hold endpoints."
 
+# GATES OVER THE STRICT ANTENNA LIMIT
+# scripts/antenna_strict counts a diode only from the layer that joins it, which check_antennas does not
+# (run 024: a 720 um net into a buf_1 at a ratio of 200.16 that check_antennas passed). Each gate in its
+# marker database (ECO_ANTENNA_REPORT) gets a diode beside its cell on the net of the input pin nearest
+# the gate, legalized and routed below with the other edits.
+set strict_diodes 0
+if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""} {
+  set report [open $::env(ECO_ANTENNA_REPORT)]
+  set markers [read $report]
+  close $report
+  set dbu [$block getDefUnits]
+  set gates {}
+  foreach {- points} [regexp -all -inline {polygon: \(([^)]*)\)} $markers] {
+    set xs {}
+    set ys {}
+    foreach point [split $points ";"] {
+      lassign [split $point ","] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set center [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 * $dbu)}] \
+                  [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * $dbu)}]]
+    if {$center ni $gates} {
+      lappend gates $center
+    }
+  }
+  if {[llength $gates] == 0} {
+    utl::error FLW 974 "No gate polygon in $::env(ECO_ANTENNA_REPORT)."
+  }
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set nets_with_diode {}
+  foreach gate $gates {
+    lassign $gate x y
+    set nearest ""
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $iterm $inst]
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 975 "No input pin at the strict antenna marker at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])."
+    }
+    lassign $nearest - iterm inst
+    set net [$iterm getNet]
+    if {[$net getName] in $nets_with_diode} {
+      continue
+    }
+    lappend nets_with_diode [$net getName]
+    set diode [odb::dbInst_create $block $diode_master eco_strict_diode_$strict_diodes]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    utl::info FLW 976 "[$inst getName]/[[$iterm getMTerm] getName] ([$net getName]) takes diode eco_strict_diode_$strict_diodes."
+    incr strict_diodes
+  }
+}
+utl::info FLW 977 "Added $strict_diodes diodes at gates over the strict antenna limit."
+
 # PLACEMENT
 # Cells that the edits left as they were stay where they are; new and resized cells are legalized around
 # them.
