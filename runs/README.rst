@@ -191,6 +191,16 @@ the run used.
      - 0
      - 0 router
      - see run record
+   * - 024
+     - both, the bus-error RTL of commit f1125af
+     - sealed and filled GDS, ECO in one round, SIGNOFF PASS twlane; minke 29 checks passed and the
+       record failed (its figures renewed); strict antenna check failed at one buffer input
+     - +1.287 (sign-off, func slow)
+     - 0
+     - +0.032 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 51.6%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -198,5 +208,6 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0, and run 024
+the RTL of commit f1125af. Each used the
 flow scripts of the commit that its record names.

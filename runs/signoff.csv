@@ -3,20 +3,20 @@ minke,bench_cycles_per_set,90
 minke,bench_sets_lost,0
 minke,bench_trip_latency,16
 minke,bench_trip_latency_spread,0
-minke,cell_area_um2,603575
+minke,cell_area_um2,601866
 minke,core_area_um2,7.64964e+06
 minke,die_area_um2,1.20305e+07
-minke,excepted_endpoints,398
+minke,excepted_endpoints,330
 minke,exceptions,17
-minke,hold_slack_ns,0.050841
+minke,hold_slack_ns,0.031654
 minke,max_delays_ns,11.111
 minke,period_ns,11.111
-minke,power_mw,59.1402
-minke,setup_slack_ns,1.50203
-minke,synth_cells,28275
-minke,timed_endpoints,23722
+minke,power_mw,59.8745
+minke,setup_slack_ns,1.28742
+minke,synth_cells,28124
+minke,timed_endpoints,23502
 minke,trip_latency_range,0
-minke,wire_length_um,3.18738e+06
+minke,wire_length_um,3.20085e+06
 twlane,bench_cycles_per_set,90
 twlane,bench_sets_lost,0
 twlane,bench_trip_latency,16
