@@ -2,13 +2,13 @@
 ================
 
 ``make signoff`` and then ``make views`` were run once on a clean checkout of commit 8bf04bc, at eight
-threads as the Makefile sets, with no step by hand. Its ``build/`` held a copy of run 024's lane and top
-results and stage stamps. Every stage of both levels read "inputs unchanged" apart from the lane's
+threads as the Makefile sets. Its ``build/`` held a copy of run 024's lane and top results and stage
+stamps, made by hand. Every stage of both levels read "inputs unchanged" apart from the lane's
 abstract, whose script had changed only in a comment (commit de06c70) and which wrote the same views
 again, so the top's stages read unchanged too. The run then went on as ``make signoff`` does: the lane's
 sign-off, the floorplan checks, the top's ECO rounds, the bus-layer stage, the strict antenna check and
 its diode round, the top's sign-off and the project's checks. Before the top's sign-off the checkout was
-moved to commit 5d4a01f, which adds only run 024's record and its renewed ``runs/signoff.csv``, the file
+moved by hand to commit 5d4a01f, which adds only run 024's record and its renewed ``runs/signoff.csv``, the file
 that sign-off's record check reads. Release 1.2 is therefore commit 5d4a01f. The placement fences stayed
 off, and neither sign-off run was given extra arguments. ``make signoff`` ran from 23:35 to 01:59 UTC
 (2 h 24 min) and ``make views`` for one minute after it.

@@ -65,10 +65,12 @@ Closed:
 - The self-checking testbench with its reference model: twelve runs, all passing, among them a run for
   each reset alone in mid-traffic with an access in the first cycle after it (`reset_ports`,
   `ring_resets`, `reset_traffic`) and `bus_errors`, which reads the error registers after a bus error
-  with no set after it; mutants 27 of 30 caught (19 of 20 in control logic), the 3 survivors traced to why no port can show them (runs/007-bench-mutants.rst); 99.4% line and 98.4% branch coverage. Sign-off allows twelve runs, so a new case must join an
-  existing run. CI holds all of it (`make test`).
+  with no set after it; mutants 27 of 30 caught (19 of 20 in control logic), the 3 survivors traced to
+  why no port can show them (runs/007-bench-mutants.rst); 99.4% line and 98.4% branch coverage. Sign-off
+  allows twelve runs, so a new case must join an existing run. CI holds all of it (`make test`).
 - Release 1.2: both levels signed off (run 025), `twlane` and `minke` SIGNOFF PASS, DRC and LVS
-  included, with no step by hand, and `make views` wrote every hand-off view of both levels.
+  included, and `make views` wrote every hand-off view of both levels. The only steps by hand were
+  the copy of run 024's build and the move of the checkout to 5d4a01f before the top's sign-off.
 - The top: routed to a sealed and filled GDS with supply straps drawn by the kit's rules, long nets typed
   onto Metal3 to Metal5 at global routing with Metal4 at its full capacity and Metal2 obstructions in the
   row-free macro gaps, the lanes' clock branches aligned with the registers that face them, an ECO that
@@ -76,10 +78,10 @@ Closed:
   stage that takes the typed nets left on Metal2 back to Metal3 to Metal5, and a diode round for the
   gates that the strict antenna check reports.
 - The project's checks on run 025: flat timing of both levels PASS (setup +1.289 ns, hold +0.032 ns),
-  port skew PASS, scan shift through all four chains PASS (1,995, 1,995, 1,995 and 1,993 flops), four-state simulation of the
-  final netlist PASS, utilization PASS (51.57%), the bond list in the floorplan's pad order PASS, the
-  floorplan check PASS on the lane (30 items) and on the top (54 items, with the 32 placement-region items apart), and the strict antenna check
-  PASS on both levels.
+  port skew PASS, scan shift through all four chains PASS (1,995, 1,995, 1,995 and 1,993 flops),
+  four-state simulation of the final netlist PASS, utilization PASS (51.57%), the bond list in the
+  floorplan's pad order PASS, the floorplan check PASS on the lane (30 items) and on the top (54 items,
+  with the 32 placement-region items apart), and the strict antenna check PASS on both levels.
 - CI holds the placed top to its floorplan and scan targets (macro orientations and keep-outs, pad
   order, the four chains, utilization, spare clusters); a history macro in MX or two merged chains fail
   it (tests/cases).
@@ -106,7 +108,7 @@ Open (see signoff/pending, runs/ and doc/plan.rst):
 - Hold at fast is +0.032 ns over the 50 ps hold uncertainty at one endpoint; the ECO pads hold to 0.05 ns
   on its own estimate.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
-- A behaviour of the frozen RTL that doc/interface.rst states and no test judges against the plan: a core
+- A behaviour of the RTL that doc/interface.rst states and no test judges against the plan: a core
   reset after bit 46 of a ring frame is not reported in that frame.
 
 ## Using it
