@@ -214,7 +214,7 @@ The lane's ports, with cycles numbered as in Trip latency:
      - 1
      - 1 when the mode is negative
      - cycle 9
-     - to the next set's cycle 9
+     - one cycle
    * - ``pol_partner_pickup``, ``pol_partner_sign``
      - in
      - 1 each
