@@ -299,9 +299,9 @@ quantities are:
 The replica current is (R·i + L·(i - i_prev)) shifted right by 15 bits, where i_prev is the loop current
 of the previous decimated sample. R and L are unsigned. Voltages and replica currents are saturated to 20
 bits and written to the history. The deltas against the same loop one power cycle (400 samples) earlier
-are dv and di. The distance element picks up when |dv - di| exceeds DIST_KD times the old voltage
+are dv and di. The distance element picks up when the magnitude of dv - di exceeds DIST_KD times the old voltage
 magnitude (15 fraction bits) plus 16 times DIST_MIN. The torque is -(dv·di) shifted right by 16 bits.
-Supervision requires |di| above 16 times SUP_DIST and the replica current above 16 times SUP_OC.
+Supervision requires the magnitude of di above 16 times SUP_DIST and the replica current above 16 times SUP_OC.
 
 In one cycle the torque step adds the torque to the loop's integral and decides forward when supervision
 holds and the sum exceeds 256 times DIR_PICKUP. Without supervision the integral returns to zero. A loop
