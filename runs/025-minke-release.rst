@@ -1,6 +1,9 @@
 025: release 1.2
 ================
 
+Run 026 (runs/026-minke-release.rst) built release 1.2 again from an empty build on one commit and
+repeated this run's databases bit for bit. It replaces this run as release 1.2's run.
+
 ``make signoff`` and then ``make views`` were run once on a clean checkout of commit 8bf04bc, at eight
 threads as the Makefile sets. Its ``build/`` held a copy of run 024's lane and top results and stage
 stamps, made by hand. Every stage of both levels read "inputs unchanged" apart from the lane's

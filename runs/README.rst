@@ -211,6 +211,17 @@ the run used.
      - 0
      - 0 (sign-off)
      - 51.6%
+   * - 026
+     - both, release 1.2 (``make clean signoff`` and ``make views`` on a clean checkout of 5eb0f34, from an
+       empty build; replaces run 025, whose databases it repeated bit for bit)
+     - ECO in one round, bus-layer stage and diode round, SIGNOFF PASS twlane and minke, strict antenna
+       check PASS on both, bus plan FAIL (5 of 23 rows), every view written
+     - +1.289 (sign-off, func slow)
+     - 0
+     - +0.032 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 51.6%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -218,6 +229,6 @@ the top RTL of an intermediate state between 49fba3b and f39ecfa, while the incr
 reworked, so their figures are indicative of the flow and floorplan, not of a commit's RTL. Run 006 used
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
-Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0, and runs 024 and
-025 the RTL of commit f1125af. Each used the
+Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0, and runs 024 to
+026 the RTL of commit f1125af. Each used the
 flow scripts of the commit that its record names.

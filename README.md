@@ -8,14 +8,14 @@ double-ended fault location, reads them out over a 16-bit port, and is set up ov
 The traveling-wave lane is hardened once as `twlane` and placed six times in the top level `minke`, with
 eight SRAMs and an 80-pad ring.
 
-![The routed top of release 1.2 after its ECO rounds (run 025): lane array and record macros in the core, history row along the north edge, pad ring around](runs/pictures/minke_run025.png)
+![The routed top of release 1.2 after its ECO rounds (run 026): lane array and record macros in the core, history row along the north edge, pad ring around](runs/pictures/minke_run026.png)
 
-Release 1.2 is built from commit 5d4a01f (run 025, runs/025-minke-release.rst). `make signoff` and
-`make views` ran on a clean checkout, in a build that held run 024's stage results of the same inputs,
-so the run went on from the ECO rounds. Both levels are signed off, `twlane` and `minke` (SIGNOFF PASS),
-the project's strict antenna check passes on both sealed GDS files, and `make views` wrote every
-hand-off view. The bus plan is still not kept in full (5 of 23 rows miss, all on length, with the
-placement fences off).
+Release 1.2 is built from commit 5eb0f34 (run 026, runs/026-minke-release.rst). `make clean signoff`
+and then `make views` ran once on a clean checkout of that commit, from an empty build, with nothing done
+by hand. Each level's sign-off gives SIGNOFF PASS, `twlane` and `minke`, the project's strict antenna
+check passes on both sealed GDS files, and `make views` wrote every hand-off view. The design is not
+signed off, because `scripts/bus_plan` fails: 5 of its 23 rows miss, all on length, with the placement
+fences off, and `make signoff` exits with status 2 for that reason alone.
 
 Release 1.2 changes these things from release 1.1 (commit ee51e64, run 022):
 
@@ -26,8 +26,9 @@ Release 1.2 changes these things from release 1.1 (commit ee51e64, run 022):
 - After the ECO rounds, a bus-layer stage routes every typed long net that still runs over 50 um on
   Metal1 or Metal2 again on Metal3 to Metal5, and a diode round puts a diode at each gate that the strict
   antenna check reports (doc/plan.rst, Long buses; runs/024-minke-development.rst).
-- CI takes the top through detailed placement and holds it to its floorplan and scan targets, with the
-  placement-region items that fail while the fences are off counted apart under their pending row.
+- CI takes the top through detailed placement, runs the top's early sign-off on that placed database,
+  and holds it to its floorplan and scan targets, with the placement-region items that fail while the
+  fences are off counted apart under their pending row.
 - doc/interface.rst and doc/plan.rst state sixteen port behaviours that they had left open or stated
   wrongly, among them the lane's ports in one table (doc/plan.rst, Traveling-wave lane).
 
@@ -35,24 +36,24 @@ Releases 1.0 and 1.1 stay buildable from their own commits with the flow of thos
 
 ## Targets and results
 
-Figures come from run 025, the release build of release 1.2 (commit 5d4a01f,
-runs/025-minke-release.rst), unless the row names another run.
+Figures come from run 026, the release build of release 1.2 (commit 5eb0f34,
+runs/026-minke-release.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 0.35 ns setup uncertainty, 5% OCV | lane +1.161 ns; top +1.289 ns func, +1.925 ns shift at slow (sign-off) | run 025 |
-| hold | 50 ps at slow and fast (as hold uncertainty) | lane +0.054 ns; top +0.032 ns func and +0.059 ns shift at fast, over the 50 ps (sign-off) | run 025 |
-| trip latency | at most 18 cycles, constant | 16 on every trip of every run, spread 0 | bench in run 025's sign-off |
-| throughput | one set per 90 core cycles | 90 cycles per set, no set lost | bench in run 025's sign-off |
+| clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, 0.35 ns setup uncertainty, 5% OCV | lane +1.161 ns; top +1.289 ns func, +1.925 ns shift at slow (sign-off) | run 026 |
+| hold | 50 ps at slow and fast (as hold uncertainty) | lane +0.054 ns; top +0.032 ns func and +0.059 ns shift at fast, over the 50 ps (sign-off) | run 026 |
+| trip latency | at most 18 cycles, constant | 16 on every trip of every run, spread 0 | bench in run 026's sign-off |
+| throughput | one set per 90 core cycles | 90 cycles per set, no set lost | bench in run 026's sign-off |
 | torque step | one cycle | one cycle (integrator add, pickup compare and supervision in the same register stage) | RTL, 49fba3b |
-| outline | 52% utilization, die at most 12,031,000 um2 | 4,340 x 2,772 um (12,030,480 um2); 51.57% (scripts/utilization) | run 025 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.024%; top 0.42% VDD, 0.46% VSS | run 025 |
-| power | (none) | 59.9 mW at typical on the bench's workload (sign-off's power check; SRAMs 17.5 mW, clock 22.7 mW) | run 025 |
-| port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.234 ns from the mean at slow, 0.130 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 025 |
-| DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off | run 025 |
+| outline | 52% utilization, die at most 12,031,000 um2 | 4,340 x 2,772 um (12,030,480 um2); 51.57% (scripts/utilization) | run 026 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.024%; top 0.42% VDD, 0.46% VSS | run 026 |
+| power | (none) | 59.9 mW at typical on the bench's workload (sign-off's power check; SRAMs 17.5 mW, clock 22.7 mW) | run 026 |
+| port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.234 ns from the mean at slow, 0.130 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 026 |
+| DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off | run 026 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
-| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass; the project's strict check (a diode counted from the layer that joins it) passes on the lane's and the top's sealed GDS | run 025 |
-| bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 5 of 23 rows miss, all on length (the fences are off); no net of a bus runs over 50 um off its layers; every segment meets setup (worst +1.501 ns); no timing exception on any bus path. With the fences on (run 023, release 1.1's flow), every planned length holds, but its ECO stops | runs 025, 023 |
+| antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass; the project's strict check (a diode counted from the layer that joins it) passes on the lane's and the top's sealed GDS | run 026 |
+| bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 5 of 23 rows miss, all on length (the fences are off); no net of a bus runs over 50 um off its layers; every segment meets setup (worst +1.501 ns); no timing exception on any bus path. With the fences on (run 023, release 1.1's flow), every planned length holds, but its ECO stops | runs 026, 023 |
 
 ## What is closed and what is open
 
@@ -61,30 +62,31 @@ Closed:
   f1125af (bus errors reported at their word), with the specification (doc/plan.rst,
   doc/interface.rst), the review table (doc/design_review.rst), the integration notes
   (doc/integration.rst) and the bond list (doc/bond_list.csv, written from run 016's layout by
-  `scripts/bond_list`, which checks it against the floorplan's pad order; run 025's layout passes it).
+  `scripts/bond_list`, which checks it against the floorplan's pad order; run 026's layout passes it).
 - The self-checking testbench with its reference model: twelve runs, all passing, among them a run for
   each reset alone in mid-traffic with an access in the first cycle after it (`reset_ports`,
   `ring_resets`, `reset_traffic`) and `bus_errors`, which reads the error registers after a bus error
   with no set after it; mutants 27 of 30 caught (19 of 20 in control logic), the 3 survivors traced to
   why no port can show them (runs/007-bench-mutants.rst); 99.4% line and 98.4% branch coverage. Sign-off
   allows twelve runs, so a new case must join an existing run. CI holds all of it (`make test`).
-- Release 1.2: both levels signed off (run 025), `twlane` and `minke` SIGNOFF PASS, DRC and LVS
-  included, and `make views` wrote every hand-off view of both levels. The only steps by hand were
-  the copy of run 024's build and the move of the checkout to 5d4a01f before the top's sign-off.
+- Release 1.2's sign-off of each level: one `make clean signoff` from an empty build of commit 5eb0f34
+  (run 026) gives SIGNOFF PASS for `twlane` and `minke`, DRC and LVS included, and `make views` wrote
+  every hand-off view of both levels.
 - The top: routed to a sealed and filled GDS with supply straps drawn by the kit's rules, long nets typed
   onto Metal3 to Metal5 at global routing with Metal4 at its full capacity and Metal2 obstructions in the
   row-free macro gaps, the lanes' clock branches aligned with the registers that face them, an ECO that
   repairs loads, slews and hold from sign-off's parasitics with a margin under each limit, a bus-layer
   stage that takes the typed nets left on Metal2 back to Metal3 to Metal5, and a diode round for the
   gates that the strict antenna check reports.
-- The project's checks on run 025: flat timing of both levels PASS (setup +1.289 ns, hold +0.032 ns),
+- The project's checks on run 026, apart from the bus plan (below): flat timing of both levels PASS (setup +1.289 ns, hold +0.032 ns),
   port skew PASS, scan shift through all four chains PASS (1,995, 1,995, 1,995 and 1,993 flops),
   four-state simulation of the final netlist PASS, utilization PASS (51.57%), the bond list in the
   floorplan's pad order PASS, the floorplan check PASS on the lane (30 items) and on the top (54 items,
   with the 32 placement-region items apart), and the strict antenna check PASS on both levels.
-- CI holds the placed top to its floorplan and scan targets (macro orientations and keep-outs, pad
-  order, the four chains, utilization, spare clusters); a history macro in MX or two merged chains fail
-  it (tests/cases).
+- CI runs each level's early sign-off on the database that it placed (the lane after global placement,
+  the top after detailed placement), and holds the placed top to its floorplan and scan targets (macro
+  orientations and keep-outs, pad order, the four chains, utilization, spare clusters); a history macro in
+  MX or two merged chains fail it (tests/cases).
 - Antennas at the lane inputs: a diode inside the lane on each non-clock input, joined below the pin's
   layer, and each pin's gate and diffusion areas in the lane's abstract (doc/integration.rst). The SRAMs'
   LEFs already carry the gate area of every input.
@@ -93,8 +95,8 @@ Closed:
 - The top's stages hash the lane's and the SRAMs' views, so a changed lane rebuilds the top.
 
 Open (see signoff/pending, runs/ and doc/plan.rst):
-- Bus plan (scripts/bus_plan): release 1.2 misses 5 of 23 rows, all on length, because the placement
-  fences are off.
+- The design is not signed off. `scripts/bus_plan` fails on release 1.2 (run 026): 5 of 23 rows miss,
+  all on length, because the placement fences are off, and `make signoff` exits with status 2.
 - The placement fences (`PLACEMENT_REGIONS=1`, doc/plan.rst, Placement regions) keep every planned bus
   length in the routed top (run 023, release 1.1's flow), but there setup is +0.478 ns before the ECO,
   and the first ECO round stops in legalization in the report station's fence, which holds 75.8% of its
@@ -126,9 +128,9 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 - `make clean signoff`: both levels from an empty build to sealed and filled GDS, the lane's sign-off, the
   top's ECO rounds (a second round only if sign-off's electrical or slack checks fail on the first), the
   bus-layer stage, the strict antenna check on its result and a diode round if that fails, the top's
-  sign-off and the project's checks, about three hours outside CI at eight threads (run 024
-  and run 025 took about 40 minutes from an empty build to the ECO in run 024, and 2 h 24 min from there in run 025). Without `clean`, a stage runs again only when the content of its inputs has
-  changed.
+  sign-off and the project's checks, about three hours outside CI at eight threads (run 026: 31 minutes
+  from an empty build to the top's final stage, 3 h 2 min in all). Without `clean`, a stage runs again
+  only when the content of its inputs has changed.
 - `make views`: the hand-off views of both levels (doc/integration.rst), after `make signoff`.
 - `make twlane-place`, `make minke-final` and the other stages (`make help`); `make minke-eco` for one ECO
   round (with `ECO_ANTENNA_REPORT`, the strict check's marker database, it also puts a diode at each
@@ -136,7 +138,7 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
   own checks; `make picture BLOCK=minke` for the layout picture.
 - The route stage's bus-layer measures (doc/plan.rst, Long buses) are on by default from commit 4cacdc5;
   `BUS_LAYERS=0` turns them off. The placement fences are off by default; `PLACEMENT_REGIONS=1` turns
-  them on. Release 1.2 is built from commit 5d4a01f, release 1.1 from ee51e64 and release 1.0 from
+  them on. Release 1.2 is built from commit 5eb0f34, release 1.1 from ee51e64 and release 1.0 from
   885a8ed, each with the flow of its commit.
 - `TOP_SIGNOFF_ARGS` and `LANE_SIGNOFF_ARGS` pass extra arguments to the two sign-off runs of `make
   signoff`, for a development run that leaves checks out or records its figures; a release run gives
@@ -148,6 +150,6 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 - `scripts/bond_list` writes the bond list from a final layout and checks it against the floorplan's pad
   order.
 
-The figures above come from the runs and commits that each row names: release 1.2's from run 025
-(commit 5d4a01f), the fenced flow's from run 023 (commit ee51e64, release 1.1's flow,
-`PLACEMENT_REGIONS=1`). Release 1.1's figures are in runs/022-minke-release.rst and release 1.0's in runs/016-minke-release.rst. The commits after 5d4a01f add only documents and run records.
+The figures above come from the runs and commits that each row names: release 1.2's from run 026
+(commit 5eb0f34), the fenced flow's from run 023 (commit ee51e64, release 1.1's flow,
+`PLACEMENT_REGIONS=1`). Release 1.1's figures are in runs/022-minke-release.rst and release 1.0's in runs/016-minke-release.rst. The commits after 5eb0f34 add only documents and run records.
