@@ -333,10 +333,16 @@ show it. The last column names the testbench run (``+test=NAME``) or the flow ru
        planned 49%.
      - medium
      - Size each fence from its group's area at global route, and widen the stations in the channel
-       column.
+       column. Done in trial 4 (plan, Placement regions): each fence takes the rows that hold its
+       group's area at global route after the hold rounds at 46%. The channel column's stations grow in
+       rows, since the column lies between the lanes' halo and the iq_path bands. The two history
+       stations over the lanes keep two rows of their band free for the buffers that cross the lane
+       array, because the tree's legalization failed with one, and stay at 53% to 54%.
      - floorplan check, region fill item: each group's cell area over its fence's rows, limit 55%.
        On trial 3 it fails in 13 of the 31 fences after placement and in 16 after global route
-       (``time_station`` 67.8% and 71.4%, ``report_station`` 75.8%).
+       (``time_station`` 67.8% and 71.4%, ``report_station`` 75.8%). On trial 4 it passes in all 31
+       after placement and after the hold rounds, at 11% to 49% but for ``history00_station`` (53.3%)
+       and ``history01_station`` (53.7%).
    * - C7
      - The floorplan check's region item judges cells by their names and skips every buffer and
        delay cell, so a legal result can fail (a joined cell of another unit's group) and a bad one

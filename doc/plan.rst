@@ -597,9 +597,9 @@ the new cells into the groups instead:
 Trial builds
 ^^^^^^^^^^^^
 
-Three trial builds of the top ran this scheme from synthesis to global routing at four threads, without
-detailed routing, and are compared below with run 019 (and with run 020 for the route stage), whose flow
-had the fences off.
+Four trial builds of the top ran this scheme from synthesis to global routing at four threads, and only
+trial 4 went on to detailed routing. They are compared below with run 019 (and with run 020 for the route
+stage), whose flow had the fences off.
 
 * Trial 1 was built on commit 2f797e5. It mapped each region's members by their rank along
   each axis apart, took every gate by its name alone, and kept ``time_base`` in a fence from y 1,800 to
@@ -615,6 +615,11 @@ had the fences off.
   global route's setup repair asked for a margin of 0.5 ns. Its stages up to the tree ran through
   ``make minke-cts PLACEMENT_REGIONS=1``, and its global route and the three hold rounds ran as in
   trial 2.
+* Trial 4 was built on commit 5eb0f34 with the rectangles of the table below, each sized from its
+  group's cell area at global routing (doc/design_review.rst, row C6). The lane and the top's synthesis
+  and floorplan were taken from the build of run 025, whose stage stamps matched the commit's inputs.
+  Its stages up to the tree ran through ``make minke-cts PLACEMENT_REGIONS=1`` at four threads, its
+  global route and the three hold rounds ran as in trial 2, and its route stage then ran in full.
 
 Trial 1 missed at global routing, and reading its placement gave these causes:
 
@@ -657,89 +662,114 @@ Two effects seen on earlier trial placements decided other details:
      - trial 1
      - trial 2
      - trial 3
+     - trial 4
    * - floorplan check on the placed top
      - 28 region items fail
      - 78 of 78 items pass
      - 79 of 79 items pass
      - 82 of 82 items pass
+     - 118 of 118 items pass
+   * - region fill items over 55% on the placed top, then at global routing
+     - fences off
+     - not measured
+     - not measured
+     - 13, then 16 (``report_station`` 75.8%)
+     - none, then none (``history01_station`` 53.7%)
    * - buffers added in global placement, then in the place stage's repair
      - 3,912, then 308
      - none, then 4,361
      - none, then 4,199
      - none, then 4,207
+     - none, then 4,097
    * - legalization after repair: mean move, HPWL
      - 5.6 um, +6%
      - 10.4 um, +9%
      - 6.6 um, +4%
      - 6.2 um, +4%
+     - 6.1 um, +4%
    * - HPWL of the placed top (all nets)
      - 2.67 m
      - 3.59 m
      - 3.24 m
      - 3.28 m
+     - 3.33 m
    * - middle 80% of ``time_base`` at the placed top
      - 710 x 83 um (run 020)
      - not measured
      - 208 x 269 um
      - 668 x 87 um
+     - 680 x 106 um
    * - readout port registers from their pads' centres at the placed top: mean, largest
      - 22 um, 34 um
      - not measured
      - 283 um, 543 um
      - 53 um, 99 um
+     - 55 um, 90 um
    * - spare cells more than 20 um from their cluster's anchor at the placed top
      - no spare cells (commit 4cacdc5)
      - not measured
      - 160 of 374, up to 280 um
      - 1 of 374, just over 20 um
+     - not measured
    * - setup at the placed top (slow, ideal clocks): worst
      - -2.726 ns, 17 endpoints (``rd_data``)
      - -3.311 ns, 89 endpoints (72 in ``time_base``)
      - -3.380 ns, 17 endpoints (``rd_data``)
      - -2.80 ns (``rd_data``), TNS -43.5 ns
+     - -2.80 ns (``rd_data``), TNS -52.1 ns
    * - legalization after the tree: mean move, HPWL
      - 0.8 um, +1%
      - 3.0 um, +3%
      - 1.4 um, +1.5%
      - 0.9 um, +1%
+     - 0.8 um, +1%
    * - setup after the tree's repair (both corners): worst, endpoints
      - -3.831 ns, 17 (``rd_data``)
      - -3.727 ns, 17 (``rd_data``)
      - -3.780 ns, 17 (``rd_data``)
      - -3.788 ns, 17 (``rd_data``)
+     - -4.23 ns (``rd_data``), TNS -82.6 ns
    * - global route: wire length, overflow
      - 4,040,114 um, 0
      - 5,336,395 um, 0
      - 4,468,881 um, 0
      - 4,488,249 um, 0
+     - 4,553,985 um, 0
    * - setup at global route (slow), before and after its repair
      - no violation
      - -1.326 ns on 41 endpoints, then -0.036 ns on 1
      - -0.867 ns on 66 endpoints (``time_base``), then +0.051 ns
      - -0.219 ns (``time_base``), 42 endpoints under 0.5 ns, then +0.582 ns with 5 gates resized
+     - -0.853 ns (``iq_loops``), 71 endpoints under 0.5 ns, then +0.562 ns with 17 gates resized and 1
+       buffer
    * - setup at the end of the global route step, after its antenna repair (slow)
      - +1.12 ns
      - -1.63 ns (TNS -4.98 ns)
      - +0.049 ns (TNS 0)
      - +0.582 ns (TNS 0)
+     - +0.52 ns (TNS 0)
    * - hold at fast after the functional hold round
      - +0.10 ns, 4 delay cells
      - +0.05 ns, 23 delay cells
      - +0.10 ns, 12 delay cells
      - +0.10 ns, 4 delay cells and 2 buffers
+     - +0.10 ns, 2 delay cells and 1 buffer
    * - hold in the shift rounds, slow then fast, as each round reports it
      - +0.10 ns, then +0.10 ns
      - not run to the end
      - -0.17 ns, then +0.07 ns
      - +0.11 ns, then +0.10 ns
+     - +0.11 ns, then +0.05 ns
    * - setup after the three hold rounds (slow): worst, endpoints under 0.5 ns
      - +1.12 ns, none
      - not run to the end
      - +0.049 ns, 44 (30 in ``time_base``, 14 in ``iq_path``)
      - +0.582 ns, none
+     - +0.533 ns, none
    * - bus plan lengths at the globally routed top (``scripts/bus_plan``, lengths only)
      - 3 of 23 rows over: sample word 1.75 mm (plan 1.34), record write 2.85 (2.74), register taps at
        the lanes 1.89 (1.61)
+     - every row within
      - every row within
      - every row within
      - every row within
@@ -755,8 +785,9 @@ The floorplan check counted above judged region members by name. In its later fo
 database's groups and each group's fill, trial 3's placed top passes 102 items and fails 13 region fill
 items, and its globally routed top fails 16: the stations, ``trip_out`` and the register ring's fences
 hold 58% to 76% of their rows against the limit of 55% (``report_station`` 75.8%, ``time_station`` 67.8%
-and then 71.4%), while ``iq_loops``, ``time_base`` and ``iq_path`` stay at 50% to 55%. These fences are to
-be sized again from their groups' area at global route (doc/design_review.rst, row C6).
+and then 71.4%), while ``iq_loops``, ``time_base`` and ``iq_path`` stay at 50% to 55%. Trial 4 sizes the
+fences from their groups' area at global route, and every item of the check passes on its placed top and
+after its hold rounds (118 of 118).
 
 Trial 2 keeps every region and every planned length, routes without overflow with 11% more global-route
 wire than run 020 (trial 1: 32%), and its setup at the slow corner stays at +0.05 ns through the three
@@ -817,27 +848,97 @@ Trial 3 meets the global-route targets that a full run with the fences needs. It
 and no sign-off, so the margin of +0.58 ns at global routing is the only evidence that detailed routing
 and the ECO will close, against the +1.12 ns that run 020 had without fences.
 
-The fences are sized for at most about 55% of their rows, so that resizing inside the unit still
-fits, and no fence closes a column of rows. The first placement with regions packed set assembly,
-``set_cdc``, ``rec_capture`` and ``time_base`` at 55% into small boxes where the buses converge, and its
-global route overflowed by 6,291 at the strip centre (x 1,750 to 2,250, y 250 to 500) and around
-``time_base`` (x 2,000 to 2,500, y 2,000 to 2,500). The strip units are therefore spread along the strip
-at 19 to 36%, with 30 um between their fences for the buffers that join no region. The strip units stop
-one row below the record read registers, so the row at y 522 to 525 stays free from x 1,300 to 3,430.
-With the gaps, the pad rows at y 340 to 348 east of x 2,005 (apart from the readout port registers in
-the lower one) and the rows at y 525 to 537 between the read registers, it takes the clock leaf buffers
-of the strip flops and the hold and repeater buffers of the hops between the strip units.
+Trial 4 keeps the scheme and the flow of trial 3 and changes only the rectangles. They were derived from a
+build of the same commit with trial 3's rectangles, which failed 13 fill items after placement and 18
+after the hold rounds (``report_station`` 78.2%, ``register_west`` 76.6%, ``history11_station`` 71.9%).
+Each fence took the whole rows or sites that hold that build's group area at 46%, grown away from the far
+ends of the buses it serves where it could (see the notes on the regions below). These results were
+measured:
+
+* Every item of the floorplan check passes after placement and after the hold rounds. After the hold
+  rounds the groups fill 11% to 49% of their rows (``read_station1`` the most), apart from the two history
+  stations over the lanes, at 53.3% and 53.7%.
+* Those two stations could not be sized for 46%. Above the lane array the band under the history macros
+  holds the only rows, and it takes the buffers of the nets that cross the array and the clock buffers at
+  the lanes' and macros' pins (185 cells in the three free rows of trial 3's rectangles). With the
+  stations over all nine rows of the band, and then over eight, the tree's legalization failed
+  (DPL-0036, on six and then four such cells over lanes 0 and 1). They now take seven rows and the band's
+  width up to ``history_request``, which moved east over the channel column.
+* Global routing has no overflow, with 4,553,985 um of wire (4,495,507 um with trial 3's rectangles).
+* Setup at the slow corner reaches the global route at -0.853 ns with 71 endpoints under 0.5 ns (worst
+  in ``iq_loops``, then ``time_base``), against -0.347 ns and 46 with trial 3's rectangles. ``time_base``,
+  whose fence grew three rows to each side, already misses by 0.56 ns on the core clock at the placed top
+  (+0.15 ns with trial 3's rectangles). The stage's repair resized 17 gates and added one buffer, and setup
+  is +0.52 ns at the end of the step and +0.533 ns after the three hold rounds, with no endpoint under
+  0.5 ns (+0.619 ns with trial 3's rectangles). After the rounds the worst path (``select_delay[3]`` to
+  ``entry_voltage[5]`` in the loop unit) runs 1,099 um from cell to cell against 1,057 um, and the worst in
+  ``time_base`` (``window_high[0]`` to ``remainder[26]``) 1,165 um against 1,064 um, in fences that grew
+  49 um and 22 um in height.
+* Hold, read again in a new session of each mode and corner after the rounds, is +0.101 ns in the
+  functional mode at fast, +0.206 ns in shift at slow and +0.045 ns in shift at fast (trial 3's
+  rectangles: +0.101, +0.274 and +0.101 ns). The shift round at fast added 111 hold buffers and ended at
+  +0.05 ns by its own report.
+* Every planned length holds at global routing. Against trial 3's rectangles the lane reports rose from
+  2.74 to 2.81 mm (plan 3.41) and the row inside ``iq_path`` from 0.95 to 1.02 mm (plan 1.36), and the
+  register taps at the lanes stayed at 1.57 mm (plan 1.61).
+* A larger fence moves the far corner of its hops, so six more rows no longer follow from the rectangles
+  alone (Long buses, Lengths), besides the two above. Taken the same way, the set to the lanes comes to
+  3.58 mm (plan 3.54), the set to ``iq_path`` and ``trip_out`` to 4.43 mm (4.42), the history to 5.52 mm
+  (5.46), the register taps at the lanes to 1.64 mm (1.61) and by the channel to 1.58 mm (1.55), and the
+  traveling-wave mask state to 2.76 mm (2.74). The bound of the row inside ``iq_path`` grows from 1.58 to
+  1.78 mm. The measured lengths of all eight are within the plan, and a full run must measure them again.
+
+Global routing of trial 4 had no overflow, setup of +0.533 ns and every fill item passing, so its route
+stage then ran in full (``make minke-route PLACEMENT_REGIONS=1`` at four threads, 38 minutes). It
+repeated the global route and the hold rounds with the same figures, and the detailed router ended with
+no violation and the antenna check with none, after three rounds of repair that added 169 diodes (104 of
+them at fenced gates joined their gate's group). On the routed top, before any ECO:
+
+* The bus-plan check finds 8 of 23 rows missing, none on length, with segment slack not judged: the two
+  ports on their share of wire off Metal3 to Metal5 (2.8% and 5.4%), and six rows through single nets
+  with 130 to 191 um off those layers (``top_data[5]`` 182 um). Run 023 missed 9 rows, also none on
+  length.
+* The flow's own extraction (OpenRCX) with the flow's constraints gives +1.034 ns of setup at slow and
+  +0.017 ns of hold at fast, the latter inside the history station of macro 0.
+* The floorplan check fails four region items. The last antenna round put seven diodes on two nets of
+  unfenced buffers in the record macros' wrappers, and they lie in no group inside the fences of the two
+  east read registers, ``read_station1`` and ``rec_readout`` (review row C4). Every fill stays within 55%
+  (``history01_station`` 54.0%).
+
+Trial 4 has had no ECO, no bus-layer stage and no sign-off, DRC or LVS, so the segment slack of the bus
+plan and the sign-off figures are not known.
+
+Each fence is sized from its group's cell area at global routing after the hold rounds, which counts the
+cells that repair, the tree, hold fixing and the antenna repair have added to the group, for a fill of
+about 46%. The ECO's cells then still fit under the check's limit of 55%. No fence closes a column of
+rows. The first placement with regions packed set assembly, ``set_cdc``, ``rec_capture`` and ``time_base``
+at 55% into small boxes where the buses converge, and its global route overflowed by 6,291 at the strip
+centre (x 1,750 to 2,250, y 250 to 500) and around ``time_base`` (x 2,000 to 2,500, y 2,000 to 2,500). The
+strip units are therefore spread along the strip, with 25 to 50 um between their fences for the buffers
+that join no region. The strip units stop one row below the record read registers, so the row at y 518 to
+522 stays free from x 1,300 to 3,430. With the gaps, the pad rows at y 340 to 348 east of x 2,005 (apart
+from the readout port registers in the lower one) and the rows at y 522 to 537 between the read registers,
+it takes the clock leaf buffers of the strip flops and the hold and repeater buffers of the hops between
+the strip units.
 
 On the iq_path side the fences follow free global placement, which lays the decimator and the loop unit
 out below y 1,700, ``time_base`` as a strip of about 710 x 83 um level with the time station (y 1,700 to
 1,810), and the distance element, ``dir_torque`` and the register block above it up to the history band
-(run 019's flow on the current netlist at 8 threads). Three flat fences take these bands at 49 to 53%,
-with about 20 um of free rows between them. ``time_base`` in a fence of 266 x 362 um in the channel
-column (trial 2) was folded to 208 x 269 um, and its divider ran 1.17 mm from cell to cell against
-0.80 mm free. The 30 ``set_time`` registers that launch the time bus sit beside the time station, where
-free placement puts them, in their own fence in the channel column, so that the time bus does not take
-the length of the strip. The channel column above y 1,814 and the north gap (apart from ``trip_out``)
-keep their rows free, and each band has free rows to the west and east.
+(run 019's flow on the current netlist at 8 threads). Three flat fences take these bands, with three free
+rows (11 um) between them. ``iq_loops`` grows to the south and ``iq_path`` to the east past register
+station 2, since the history band lies above it and ``time_base`` below. ``time_base`` in a fence of 266 x
+362 um in the channel column (trial 2) was folded to 208 x 269 um, and its divider ran 1.17 mm from cell
+to cell against 0.80 mm free. The 30 ``set_time`` registers that launch the time bus sit beside the time
+station, where free placement puts them, in their own fence in the channel column, so that the time bus
+does not take the length of the strip. The channel column above y 1,845 and the north gap (apart from
+``trip_out``) keep their rows free, and each band has free rows to the west and east.
+
+The stations in the channel column grow in rows, not in width. The column is 170 um wide between the lane
+array's halo and the bands of the iq_path side, and the lanes' set and time pins run along its west side
+from y 1,356 to 2,090, so a taller station keeps its registers beside the pins, where a wider one would
+take rows from ``time_base`` level with the time station. The channel-top station and register station 1
+stack up from the channel's blockage to y 1,361. The report, set, time and ``time_output`` stations stack
+from y 1,656 to 1,845 about the middle of the lanes' pins.
 
 Outside the macros and their halos the floorplan database has rows in these areas (die coordinates, um):
 
@@ -849,10 +950,10 @@ Outside the macros and their halos the floorplan database has rows in these area
 * the west end, x 340 to 765, and the iq_path side, x 2,255 to 4,000, both from y 1,281 to 2,162,
 * the north gap between the history pairs, x 1,990 to 2,351, from y 2,196 to the core's top at 2,431.
 
-The other regions hold their cells at about 55%. The cell area is taken from the floorplan database of
-the frozen RTL, in which every flop is already a scan flop and the macros' tie cells exist. For
-``iq_loops`` and ``iq_path`` it is the sum over the placed top (3_place) of the release run, buffers
-included, and the bands of the iq_path side hold their cells at 48 to 53%.
+The table gives each fence with its group's cell area and fill at global routing after the hold rounds
+of trial 4. The rectangles were derived from the same figures on a build of commit 5eb0f34 with trial
+3's rectangles, each taking the whole rows or sites that hold that group at 46% in the direction given
+in the notes below.
 
 .. list-table::
    :header-rows: 1
@@ -861,216 +962,227 @@ included, and the bands of the iq_path side hold their cells at 48 to 53%.
      - holds
      - x (um)
      - y (um)
-     - cells (um2)
-     - density
+     - group at global route (um2)
+     - fill
    * - sample_capture
      - ``smp_rx`` capture registers
      - 485 to 2,005
      - 340 to 348
-     - 1,143
-     - 10%
+     - 1,241
+     - 11%
    * - set_assembly
      - the rest of ``smp_rx``
      - 1,300 to 1,640
-     - 348 to 522
-     - 21,005
+     - 348 to 518
+     - 20,723
      - 36%
    * - set_cdc
      - ``set_cdc``
-     - 1,670 to 1,980
-     - 348 to 522
-     - 18,984
-     - 35%
+     - 1,690 to 1,980
+     - 348 to 518
+     - 22,882
+     - 46%
    * - record_write_station
      - ``u_record_write_station``
-     - 2,010 to 2,110
-     - 348 to 522
-     - 6,287
-     - 36%
+     - 2,010 to 2,134
+     - 348 to 518
+     - 9,275
+     - 44%
    * - rec_capture
      - ``rec_capture`` but its read registers
-     - 2,140 to 2,500
-     - 348 to 522
-     - 21,633
-     - 35%
+     - 2,164 to 2,500
+     - 348 to 518
+     - 25,511
+     - 45%
    * - read_station0
      - ``u_read_station0``
-     - 2,530 to 2,660
-     - 348 to 522
-     - 8,192
-     - 36%
+     - 2,530 to 2,655
+     - 348 to 518
+     - 9,722
+     - 46%
    * - record0_read_low
      - read register of macro 0 (``read_word_q`` 128 to 191)
      - 446 to 1,210
-     - 525 to 537
-     - 4,064
-     - 47%
+     - 522 to 537
+     - 4,919
+     - 43%
    * - record0_read_high
      - read register of macro 1 (192 to 255)
      - 1,271 to 2,035
-     - 525 to 537
-     - 4,064
-     - 47%
+     - 522 to 537
+     - 4,890
+     - 42%
    * - record1_read_low
      - read register of macro 2 (0 to 63)
      - 2,305 to 3,069
-     - 525 to 537
-     - 4,064
-     - 47%
+     - 522 to 537
+     - 4,815
+     - 42%
    * - record1_read_high
      - read register of macro 3 (64 to 127)
      - 3,130 to 3,894
-     - 525 to 537
-     - 4,064
-     - 47%
+     - 522 to 537
+     - 4,853
+     - 42%
    * - read_station1
      - ``u_read_station1``
-     - 2,690 to 2,820
-     - 348 to 522
-     - 8,192
-     - 36%
+     - 2,680 to 2,820
+     - 348 to 518
+     - 11,595
+     - 49%
    * - readout_port
      - ``rec_readout`` port registers (``rd_data``, ``rd_valid``)
      - 2,330 to 3,840
      - 340 to 344
-     - 1,081
-     - 19%
+     - 1,238
+     - 22%
    * - rec_readout
      - the rest of ``rec_readout``
      - 2,850 to 3,430
-     - 363 to 522
-     - 15,965
-     - 17%
+     - 363 to 518
+     - 25,680
+     - 29%
    * - set_top_station
      - ``u_set_top_station``
      - 2,085 to 2,255
-     - 1,210 to 1,278
-     - 6,287
-     - 54%
+     - 1,210 to 1,312
+     - 8,029
+     - 46%
    * - register_channel
      - ``u_request_station1``, ``u_answer_station1``
      - 2,085 to 2,255
-     - 1,278 to 1,308
-     - 2,731
-     - 53%
+     - 1,312 to 1,361
+     - 3,816
+     - 46%
    * - report_station
      - ``u_report_station``
      - 2,085 to 2,255
-     - 1,682 to 1,690
-     - 762
-     - 59%
+     - 1,656 to 1,671
+     - 1,115
+     - 43%
    * - set_lane_station
      - ``u_set_lane_station``
      - 2,085 to 2,255
-     - 1,690 to 1,758
-     - 6,160
-     - 53%
+     - 1,671 to 1,773
+     - 7,422
+     - 43%
    * - time_station
      - ``u_time_station``
      - 2,085 to 2,255
-     - 1,758 to 1,780
-     - 1,905
-     - 49%
+     - 1,773 to 1,811
+     - 2,749
+     - 43%
    * - time_output
      - ``time_base`` registers ``set_time``
      - 2,085 to 2,255
-     - 1,784 to 1,814
-     - 1,905
-     - 37%
+     - 1,814 to 1,845
+     - 2,132
+     - 42%
    * - history00_station
      - station of history macro 0 (``g_pair[0].g_macro[0]``)
-     - 343 to 1,122
-     - 2,174 to 2,196
-     - 9,170
-     - 52%
+     - 340 to 1,180
+     - 2,170 to 2,196
+     - 11,840
+     - 53%
    * - history01_station
      - station of history macro 1
-     - 1,168 to 1,946
-     - 2,174 to 2,196
-     - 9,170
-     - 52%
+     - 1,204 to 2,080
+     - 2,170 to 2,196
+     - 12,440
+     - 54%
    * - history10_station
      - station of history macro 2
-     - 2,394 to 3,172
-     - 2,174 to 2,196
-     - 9,170
-     - 52%
+     - 2,394 to 3,157
+     - 2,162 to 2,196
+     - 11,866
+     - 46%
    * - history11_station
      - station of history macro 3
-     - 3,218 to 3,997
-     - 2,174 to 2,196
-     - 9,170
-     - 52%
+     - 3,187 to 4,000
+     - 2,162 to 2,196
+     - 12,385
+     - 45%
    * - history_request
      - request station of all four history macros
-     - 1,990 to 2,085
+     - 2,110 to 2,206
      - 2,162 to 2,196
-     - 699
-     - 22%
+     - 1,098
+     - 34%
    * - trip_out
      - ``trip_out``
      - 1,990 to 2,351
-     - 2,408 to 2,419
-     - 2,159
-     - 53%
+     - 2,400 to 2,419
+     - 2,804
+     - 41%
    * - register_hub
      - ``reg_hub``, ``ring_if``
      - 340 to 765
-     - 1,399 to 1,444
-     - 10,400
-     - 54%
+     - 1,399 to 1,467
+     - 13,338
+     - 46%
    * - register_west
      - ``u_request_station0``, ``u_answer_station0``
      - 701 to 765
-     - 1,686 to 1,761
-     - 2,731
-     - 57%
+     - 1,659 to 1,788
+     - 3,659
+     - 45%
    * - register_east
      - ``u_request_station2``, ``u_answer_station2``
      - 3,095 to 3,159
-     - 1,686 to 1,761
-     - 2,731
-     - 57%
+     - 1,663 to 1,784
+     - 3,583
+     - 46%
    * - iq_loops
      - ``iq_decim`` and ``iq_loops`` (``u_iq_path.u_decim``, ``u_iq_path.u_loops``)
      - 2,270 to 3,090
-     - 1,402 to 1,678
-     - 110,374
-     - 49%
+     - 1,353 to 1,680
+     - 121,530
+     - 46%
    * - time_base
      - the rest of ``time_base``
      - 2,270 to 3,090
-     - 1,701 to 1,822
-     - 47,162
-     - 48%
+     - 1,690 to 1,833
+     - 54,171
+     - 46%
    * - iq_path
      - the rest of ``iq_path`` with ``dir_torque``, but the history stations
-     - 2,270 to 3,090
-     - 1,845 to 2,162
-     - 137,890
-     - 53%
+     - 2,270 to 3,241
+     - 1,842 to 2,158
+     - 140,985
+     - 46%
 
 Notes on the regions:
 
 * The capture registers stand at their pads in two rows, so their region is mostly empty.
-* Each macro's read register lies in the three rows under its read pins, at most 0.82 mm from the farthest
+* Each macro's read register lies in the four rows under its read pins, at most 0.82 mm from the farthest
   pin. The hop from the pins is the tightest segment of the chip (see Segment timing) and closes only
   with each bit near its own pin.
-* The record write station lies between ``set_cdc`` and ``rec_capture``, 60 to 160 um west of the middle
-  of the strip (x 2,170), which lies half-way between the outer write pins of the two records.
+* The record write station lies between ``set_cdc`` and ``rec_capture``, 36 to 160 um west of the middle
+  of the strip (x 2,170), which lies half-way between the outer write pins of the two records. It grew to
+  the east, and ``set_cdc`` gave up as much of its west edge, so that the record write bus keeps its bound.
+* Read station 1 grew to the west and read station 0 gave up as much of its east edge, so that the
+  record read bus keeps its bound too.
 * The RTL has a request station (address, enable and write) in each history pair. Their inputs are the
   same, and synthesis merges those of ``g_pair[0]`` into those of ``g_pair[1]``, so one request station
-  drives all four macros. ``history_request`` between the pairs takes the request registers of either
-  pair and holds both at 43% should a later synthesis keep them, so the request path has one station and
-  one region either way. Each macro's station region also takes the macro's 211 tie cells, which belong
-  next to its pins, and the station's synthesis-named gates (its read-hold multiplexers among them),
-  which bring it to 58 to 60% of its rows (trial 2).
+  drives all four macros. ``history_request``, in the band over the channel column, takes the request
+  registers of either pair and holds both at 43% should a later synthesis keep them, so the request path
+  has one station and one region either way. Each macro's station region also takes the macro's 211 tie
+  cells, which belong next to its pins, and the station's synthesis-named gates (its read-hold
+  multiplexers among them), 11,840 to 12,440 um2 at global routing.
+* Above the lane array the band under the history macros holds the only rows, and it also takes the
+  buffers of the nets that cross the array and the clock buffers at the lanes' and macros' pins. The two
+  stations over the lanes therefore leave the band's two lower rows free and share its width up to
+  ``history_request``, so they hold 53% to 54% of their rows. The stations over the iq_path side take all
+  nine rows, with ``iq_path`` one row lower.
 * ``rec_readout`` stays clear of the readout clock's root cells, which the flow fixes in front of the
   ``rd_clk`` pad, and ``register_hub`` stays clear of the ring clock's root at the west edge.
+* ``trip_out`` grows south from its pads, ``register_hub`` north away from the ring clock's root, and
+  register stations 0 and 2 evenly in rows about the middle of the lanes' register pins.
 * The readout port registers stand in the pad row in front of their pads, as the capture registers do,
   and leave the row above free. In trial 2 they were members of ``rec_readout``, 0.61 mm of wire from
   their pads against 0.06 mm in run 020.
-* ``iq_path``, ``time_base`` and ``iq_loops`` lie west of ``register_east``. The ``iq_path`` region holds
+* ``time_base`` and ``iq_loops`` lie west of ``register_east``, and ``iq_path`` reaches past it to the east
+  above its rows. The ``iq_path`` region holds
   ``dir_torque`` (``u_iq_path.u_torque``) with the other units, apart from the history stations and the
   decimator and loop unit.
   ``dir_torque`` takes DIR_PICKUP and the supervision settings from the register block of ``iq_path``
@@ -1320,7 +1432,8 @@ register bus, loop mask state and loop decisions). The row inside ``iq_path`` is
 half-perimeter, 739 + 616 um. A history station to its macro is taken to the far edge of the macro's
 outline, since the table gives the pins of a pair. Where a bus runs both ways or splits, its longest way
 counts, and the sum is rounded up to 10 um. With every fenced instance inside its region, no routed bus
-can be longer than its row.
+can be longer than its row. Eight rows no longer follow from the rectangles of trial 4 alone (Placement
+regions, Trial builds), and their lengths rest on measurement.
 
 .. list-table::
    :header-rows: 1
