@@ -305,9 +305,10 @@ if {[info exists ::env(BUS_LAYERS)] && $::env(BUS_LAYERS)} {
   keep_metal2_out_of_channels
   type_antenna_repair
 }
+# The diodes are new instances, and legalization may move others, so this route finds pin access again.
 if {[check_antennas]} {
   repair_antennas
-  detailed_route {*}$route_args
+  detailed_route {*}[lrange $route_args 1 end]
   set violations [route_violations]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/bus_layers_antennas.log

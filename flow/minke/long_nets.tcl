@@ -75,10 +75,16 @@ proc untype_long_nets {} {
   unset ::clock_nets_before
 }
 
+# The fences' antenna repair legalizes and routes again inside a typed repair, so the calls nest, and only
+# the outermost one gives the nets back.
+set ::long_nets_depth 0
+
 proc with_long_nets_typed {command arguments} {
+  incr ::long_nets_depth
   set count [type_long_nets]
   set failed [catch {$command {*}$arguments} result]
-  if {!$::long_nets_held} {
+  incr ::long_nets_depth -1
+  if {!$::long_nets_held && $::long_nets_depth == 0} {
     untype_long_nets
   }
   if {$failed} {
