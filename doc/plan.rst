@@ -559,8 +559,8 @@ takes. The floorplan check judges the database's groups: every member lies wholl
 every other placed cell lies clear of every fence, the instances that regions.txt names are in their
 groups, and each group fills at most 55% of its fence's rows. The fences are off by
 default (``PLACEMENT_REGIONS`` = 0, the flow of the release runs), and ``PLACEMENT_REGIONS=1`` turns the
-scheme below on. It stays off until a full run with the fences confirms what trial 3 below reached at
-global routing.
+scheme below on. It stays off until a full run with the fences passes sign-off and the project's
+checks. Trial 4 below comes closest.
 
 We checked on a small netlist how the installed OpenROAD treats the three region types of the database
 (EXCLUSIVE, INCLUSIVE and SUGGESTED). Global placement and detailed placement treat all three alike: a
@@ -905,8 +905,30 @@ them at fenced gates joined their gate's group). On the routed top, before any E
   east read registers, ``read_station1`` and ``rec_readout`` (review row C4). Every fill stays within 55%
   (``history01_station`` 54.0%).
 
-Trial 4 has had no ECO, no bus-layer stage and no sign-off, DRC or LVS, so the segment slack of the bus
-plan and the sign-off figures are not known.
+The same rectangles were then built again through ``make`` at eight threads (run 027, commit aa41a05's
+``regions.txt``, ``PLACEMENT_REGIONS=1``), from the top's global placement to its final stage, and taken
+on through one ECO round and the bus-layer stage as ``make signoff`` runs them. The strict antenna check,
+the diode round, DRC, LVS and the rest of sign-off were not run. Sign-off's parasitics, electrical, slack
+and routing checks were run on the results:
+
+* Before the ECO, setup is +0.551 ns at slow, and hold misses in shift by 0.652 ns at one scan input
+  (``scan_in[0]`` to the second stage of the ring's reset synchronizer), with three loads over 300 fF.
+  The ECO round put 37 delay cells at hold endpoints and legalized without a failure in every fence
+  (run 023's first round stopped in legalization in the report station's fence), and then passed the
+  three checks with setup +0.550 ns and hold +0.041 ns.
+* The bus-layer stage took 25 nets (9 in run 026, fences off) and left at most 39 um of one on Metal1
+  and Metal2. Its antenna check then found violations, which the release runs never did there, and two
+  faults of the stage showed: the nested typing of the fences' antenna repair lost its record of the
+  clock nets, and the detailed route after the repair, started without pin access, stopped on an
+  assertion at the new diodes. Both are fixed in ``long_nets.tcl`` and ``bus_layers_eco.tcl``. After
+  the stage the four checks pass (setup +0.550 ns, hold +0.041 ns, 3,864,979 um of wire against
+  3,201,022 um in run 026).
+* ``scripts/bus_plan`` passes 21 of 23 rows, with every length and every segment's setup met (worst
+  +1.760 ns). The two ports miss on the share of their wire off Metal3 to Metal5 (sample port 2.8%,
+  readout port 5.4%), as they did in run 023.
+* The floorplan check fails three fill items after the stage, all in the channel column:
+  ``set_lane_station`` 60.6%, ``report_station`` 58.7% and ``time_station`` 55.8%, since the ECO and
+  the stage add cells there. Every member item passes.
 
 Each fence is sized from its group's cell area at global routing after the hold rounds, which counts the
 cells that repair, the tree, hold fixing and the antenna repair have added to the group, for a fill of

@@ -222,6 +222,16 @@ the run used.
      - 0
      - 0 (sign-off)
      - 51.6%
+   * - 027
+     - minke, fences on (trial 4's rectangles), eight threads
+     - ECO in one round and the bus-layer stage; sign-off's parasitics, electrical, slack and routing
+       checks pass, bus plan 2 of 23 rows missing, no strict antenna check, DRC, LVS or full sign-off
+     - +0.550 (sign-off's slack check, func slow)
+     - 0
+     - +0.041 (sign-off's slack check, fast)
+     - 0
+     - not run
+     - not measured
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -230,5 +240,5 @@ reworked, so their figures are indicative of the flow and floorplan, not of a co
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
 Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0, and runs 024 to
-026 the RTL of commit f1125af. Each used the
+027 the RTL of commit f1125af. Each used the
 flow scripts of the commit that its record names.

@@ -97,16 +97,16 @@ Closed:
 Open (see signoff/pending, runs/ and doc/plan.rst):
 - The design is not signed off. `scripts/bus_plan` fails on release 1.2 (run 026): 5 of 23 rows miss,
   all on length, because the placement fences are off, and `make signoff` exits with status 2.
-- The placement fences (`PLACEMENT_REGIONS=1`, doc/plan.rst, Placement regions) keep every planned bus
-  length in the routed top (run 023, release 1.1's flow), but there setup is +0.478 ns before the ECO,
-  and the first ECO round stops in legalization in the report station's fence, which holds 75.8% of its
-  rows. The fences are to be sized from their groups' area (review row C6), and the tree's wider spread
-  at the registers that face the lanes with the fences (3.144 to 3.774 ns, against 3.008 to 3.443 ns)
-  has not been read. Diodes at fenced gates join their gate's fence (row C4), measured at global route
-  only. Rows C1 and C5 are open. The bus-layer stage has not run on a fenced layout.
+- The placement fences (`PLACEMENT_REGIONS=1`, doc/plan.rst, Placement regions) are sized from their
+  groups' area at global routing (review row C6). A build of them at eight threads through one ECO round
+  and the bus-layer stage (trial 4, run 027) keeps every bus length and every segment's setup, and misses 2 of 23
+  bus-plan rows on the ports' share of wire off Metal3 to Metal5. Sign-off's parasitics, electrical,
+  slack and routing checks pass on it (setup +0.550 ns, hold +0.041 ns), but it has had no strict
+  antenna check, DRC, LVS or full sign-off, and after the ECO three channel-column fences fill 55.8% to
+  60.6% of their rows against the floorplan check's 55%. Rows C1 and C5 are open, and the tree's spread
+  at the registers that face the lanes with the fences has not been read.
 - The placement-region items of the floorplan check fail on the top while the fences are off (32 items,
-  counted apart under their pending row), and the check's fill item fails 13 fences of trial 3
-  (doc/plan.rst, Placement regions).
+  counted apart under their pending row).
 - Hold at fast is +0.032 ns over the 50 ps hold uncertainty at one endpoint; the ECO pads hold to 0.05 ns
   on its own estimate.
 - The size is 47,700 cells against the estimate of 31,000 (run 001).
@@ -152,4 +152,4 @@ It runs `signoff run signoff/minke.toml --only lock,design,bench,coverage,mutant
 
 The figures above come from the runs and commits that each row names: release 1.2's from run 026
 (commit 5eb0f34), the fenced flow's from run 023 (commit ee51e64, release 1.1's flow,
-`PLACEMENT_REGIONS=1`). Release 1.1's figures are in runs/022-minke-release.rst and release 1.0's in runs/016-minke-release.rst. The commits after 5eb0f34 add only documents and run records.
+`PLACEMENT_REGIONS=1`). Release 1.1's figures are in runs/022-minke-release.rst and release 1.0's in runs/016-minke-release.rst. The commits after 5eb0f34 add documents and run records, and change only the fenced flow (`PLACEMENT_REGIONS=1`): the fences' rectangles and two faults of the bus-layer stage that the release run does not reach, since its antenna check finds nothing there to mend.
