@@ -268,6 +268,26 @@ test:
 
 comma := ,
 
+# Mutants that sign-off's draw need not contain, each in tests/cases/mutant_*.patch: each is applied to a
+# copy of the committed sources, and the bench must fail on it with the run that the patch names.
+mutant_cases := $(wildcard tests/cases/mutant_*.patch)
+.PHONY: mutant-cases
+mutant-cases:
+	@set -e; for patch in $(mutant_cases); do \
+	  run=$$(sed -n 's/.*bench.s run \(test=[a-z_]*\).*/\1/p' $$patch | head -1); \
+	  [ -n "$$run" ] || { echo "mutant-cases: $$patch names no bench run"; exit 1; }; \
+	  copy=$$(mktemp -d); git ls-files | tar cf - -T - | tar xf - -C $$copy; \
+	  git -C $$copy init -q; git -C $$copy apply $$(readlink -f $$patch); \
+	  ( cd $$copy && signoff run signoff/minke.toml --only design,bench --out $$copy/out > $$copy/log 2>&1 ) || true; \
+	  if grep -q "fail run/$$run:" $$copy/log && grep -q "^PASS  design" $$copy/log; then \
+	    echo "mutant-cases: $$patch caught by run $$run"; grep "fail run/$$run:" $$copy/log | cut -c1-200; \
+	  else \
+	    echo "mutant-cases: $$patch NOT caught by run $$run"; tail -n 5 $$copy/log; rm -rf $$copy; exit 1; \
+	  fi; \
+	  rm -rf $$copy; \
+	done; \
+	[ -n "$(mutant_cases)" ] || { echo "mutant-cases: no case found"; exit 1; }
+
 # CI
 .PHONY: ci
 ci:

@@ -1588,11 +1588,22 @@ module minke_tb;
     check_lanes();
     require(trip6_sets >= 13, "traveling-wave trips around the resets");
 
-    // lane registers after a core reset while no set arrives, with every
-    // lane picked up before it
+    // Lane and loop registers after a core reset while no set arrives, with
+    // every lane picked up and every loop setting away from its reset value
+    // before it. With no set, no decimated sample follows the reset, so
+    // LOOP_STATUS still holds its reset value when it is read.
     set_thresholds(16'd0);
     wait_sets(5);
     check_lanes();
+    write_reg(8'h20, 16'h0123);
+    write_reg(8'h21, 16'h0234);
+    write_reg(8'h22, 16'h0345);
+    write_reg(8'h23, 16'h0456);
+    write_reg(8'h24, 16'hFF01);
+    write_reg(8'h25, 16'hFF02);
+    write_reg(8'h26, 16'hFF03);
+    write_reg(8'h27, 16'hFF04);
+    check_loop_settings();
     traffic_on = 0;
     wait_slots(3);
     assert_core_reset();
@@ -1602,6 +1613,9 @@ module minke_tb;
       check_reg(lane_register(l, 0));
       check_reg(lane_register(l, 1));
     end
+    check_loop_settings();
+    check_reg(8'h28);
+    check_reg(8'h29);
     traffic_on = 1;
     wait_sets(20);
     check_lanes();
