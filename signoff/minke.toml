@@ -125,3 +125,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop of the top for a scan flop before the power grid and stitches four chains through the top's flops and the lanes' segments after global placement"
+
+# OWN DECKS
+# The kit's recommended rule TM2.bR, which sign-off's drc check leaves off: the top's TopMetal2 straps and
+# ring are the only wide TopMetal2 lines with long runs (flow/minke/pdn.tcl).
+[decks]
+own = ["flow/drc/tm2_wide_space.drc"]

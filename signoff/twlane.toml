@@ -75,3 +75,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop before the power grid and stitches the lane's segment from scan_in to the test_mode gate in front of scan_out after global placement"
+
+# OWN DECKS
+# The kit's recommended rule TM2.bR, which sign-off's drc check leaves off. The lane draws nothing on
+# TopMetal2, so it holds the lane to the rule that the top's straps must meet.
+[decks]
+own = ["flow/drc/tm2_wide_space.drc"]
