@@ -1438,8 +1438,9 @@ rounds, a stage of its own (``flow/minke/bus_layers_eco.tcl``) therefore takes e
 over 50 um on Metal1 or Metal2 away from its pins, raises its Metal1 and Metal2 guides to Metal3 or
 Metal4, blocks Metal2 for one gcell to each side of its old runs for one detailed route, and routes it
 again. On the top of run 024 after its ECO it took 9 nets, the router left no violation, setup and hold
-did not move, and the bus plan's misses fell from 8 rows to 5, all on length. Release 1.2 (run 026),
-built with the stage, misses the same 5 rows, and no net of a bus runs over 50 um off its layers.
+did not move, and the bus plan's misses fell from 8 rows to 5, all on length. Releases 1.2 (run 026)
+and 1.3 (run 029), built with the stage, miss the same 5 rows, and no net of a bus runs over 50 um off
+its layers.
 
 Lengths
 ~~~~~~~

@@ -232,6 +232,17 @@ the run used.
      - 0
      - not run
      - not measured
+   * - 029
+     - both, release 1.3 (``make clean signoff`` and ``make views`` on a clean checkout of 494a944, from an
+       empty build; TopMetal2 straps 5 um apart, TM2.bR as an own deck)
+     - ECO in one round, bus-layer stage and diode round, SIGNOFF PASS twlane and minke, strict antenna
+       check PASS on both, bus plan FAIL (5 of 23 rows), every view written
+     - +1.289 (sign-off, func slow)
+     - 0
+     - +0.032 (sign-off, fast)
+     - 0
+     - 0 (sign-off, with TM2.bR)
+     - 51.6%
 
 Runs 002 and 003 used the lane RTL of commit 49fba3b (002 before ``DS_TAPS`` was set to 10), which has
 not changed since, and the flow scripts of commit 516568c. Runs 004 and 005 used those flow scripts with
@@ -240,5 +251,5 @@ reworked, so their figures are indicative of the flow and floorplan, not of a co
 the RTL of commit f39ecfa and the route scripts of the commit that added its record.
 
 Run 008 used the RTL of commit 77e6fb1, runs 010 to 023 the frozen RTL of commit 2a98de0, and runs 024 to
-027 the RTL of commit f1125af. Each used the
+027 and 029 the RTL of commit f1125af. Each used the
 flow scripts of the commit that its record names.
