@@ -2211,10 +2211,11 @@ per rail is shared as 2.5% for the top and 0.5% for a lane, because the two drop
 
 The top's TopMetal2 straps come in VDD/VSS pairs at a pitch of 75.6 um, each strap 6 um wide and running
 the core's width. The kit's recommended rule TM2.bR asks 5 um between TopMetal2 lines of which one is over
-5 um wide, over a parallel run of over 50 um, so the two straps of a pair stand 5 um apart. Sign-off's DRC
-runs the kit's deck without its recommended rules, so both levels' sign-off also runs TM2.bR as an own
-deck (flow/drc/tm2_wide_space.drc). The core ring's 5 um lines are not over 5 um wide, so its 2 um spacing
-stands.
+5 um wide, over a parallel run of over 50 um, so the two straps of a pair stand 5 um apart. Sign-off runs
+the kit's deck with its recommended rules. The kit's TM2.bR does not mark two wide lines side by side
+under KLayout's default shielding, so both levels' sign-off also checks the rule in transparent mode as
+an own deck (flow/drc/tm2_wide_space.drc). The core ring's 5 um lines are not over 5 um wide, so its 2 um
+spacing stands.
 
 Size
 ----

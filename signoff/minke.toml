@@ -127,7 +127,8 @@ stage = "layout"
 reason = "the flow swaps every flop of the top for a scan flop before the power grid and stitches four chains through the top's flops and the lanes' segments after global placement"
 
 # OWN DECKS
-# The kit's recommended rule TM2.bR, which sign-off's drc check leaves off: the top's TopMetal2 straps and
-# ring are the only wide TopMetal2 lines with long runs (flow/minke/pdn.tcl).
+# The kit's recommended rule TM2.bR again, in transparent mode: the kit's form of it does not mark two
+# wide lines side by side under KLayout's default shielding. The top's TopMetal2 straps and ring are the
+# only wide TopMetal2 lines with long runs (flow/minke/pdn.tcl).
 [decks]
 own = ["flow/drc/tm2_wide_space.drc"]

@@ -77,7 +77,8 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop before the power grid and stitches the lane's segment from scan_in to the test_mode gate in front of scan_out after global placement"
 
 # OWN DECKS
-# The kit's recommended rule TM2.bR, which sign-off's drc check leaves off. The lane draws nothing on
-# TopMetal2, so it holds the lane to the rule that the top's straps must meet.
+# The kit's recommended rule TM2.bR again, in transparent mode: the kit's form of it does not mark two
+# wide lines side by side under KLayout's default shielding. The lane draws nothing on TopMetal2, so it
+# holds the lane to the rule that the top's straps must meet.
 [decks]
 own = ["flow/drc/tm2_wide_space.drc"]

@@ -1,8 +1,9 @@
 # TopMetal2 spacing beside wide lines, the kit's recommended rule TM2.bR (SG13G2 Layout Rules, TopMetal2):
 # where at least one of two TopMetal2 lines is over 5.0 um wide and they run side by side for over
-# 50.0 um, they stand at least 5.0 um apart. The kit's deck runs it only with its recommended rules on,
-# which sign-off's drc check leaves off, so sign-off reads it here as an own deck (items
-# own/tm2_wide_space/TM2.bR). It reads drawn TopMetal2 outside inductors, as the kit's deck does.
+# 50.0 um, they stand at least 5.0 um apart. Sign-off runs the kit's deck with its recommended rules,
+# but the kit's TM2.bR does not mark two wide lines side by side under KLayout's default shielding, so
+# sign-off also reads the rule here, in transparent mode, as an own deck (items own/tm2_wide_space/TM2.bR).
+# It reads drawn TopMetal2 outside inductors, as the kit's deck does.
 source($input, $top_cell)
 report("TopMetal2 spacing beside wide lines (TM2.bR)", $report)
 

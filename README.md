@@ -23,8 +23,9 @@ Release 1.3 changes these things from release 1.2 (commit 5eb0f34, run 026):
   recommended rule TM2.bR (5 um beside a TopMetal2 line over 5 um wide, over a parallel run of over
   50 um), which every pair broke before. Nothing below TopMetal2 moved, and every other figure of the
   release equals release 1.2's (doc/plan.rst, Power).
-- Sign-off's DRC runs the kit's deck without its recommended rules, so both levels' sign-off runs TM2.bR
-  as an own deck (`flow/drc/tm2_wide_space.drc`); it marks the breaking pairs of
+- Sign-off runs the kit's deck with its recommended rules. The kit's TM2.bR does not mark two wide lines
+  side by side under KLayout's default shielding, so both levels' sign-off also checks the rule in
+  transparent mode as an own deck (`flow/drc/tm2_wide_space.drc`); it marks the breaking pairs of
   `tests/cases/drc_tm2_wide_space.py` and nothing else.
 - The bench's run `ring_resets` reads the eight loop settings, LOOP_STATUS and HIST_COUNT after a core
   reset that follows writes to them, so LOOP_R without its reset and LOOP_STATUS reset to all ones now
@@ -50,7 +51,7 @@ runs/029-minke-release.rst), unless the row names another run.
 | static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.024%; top 0.42% VDD, 0.46% VSS | run 029 |
 | power | (none) | 59.9 mW at typical on the bench's workload (sign-off's power check; SRAMs 17.5 mW, clock 22.7 mW) | run 029 |
 | port skew | registers at a port or the lane boundary within 0.3 ns (or 2% of the period) of their mean | lane boundary 0.234 ns from the mean at slow, 0.130 ns at fast; every port group within its limit (scripts/port_skew PASS) | run 029 |
-| DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main and extra rules, and its recommended rule TM2.bR as an own deck, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off | run 029 |
+| DRC | the kit's deck on the sealed and filled GDS, no marker | 0 markers: the kit's main, extra and recommended rules, and TM2.bR again in transparent mode as an own deck, lanes, SRAMs and pad cells as black boxes; 955 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted by sign-off | run 029 |
 | size | about 31,000 cells (estimate) | 47,700 at `DS_TAPS` = 10 (top 26,160, lane 3,590) | run 001 |
 | antennas | the kit's rules (part of DRC) | sign-off's antenna check and the kit's deck pass; the project's strict check (a diode counted from the layer that joins it) passes on the lane's and the top's sealed GDS | run 029 |
 | bus plan | every bus over 1 mm kept in the routed chip, no multicycle | not kept: 5 of 23 rows miss, all on length (the fences are off); no net of a bus runs over 50 um off its layers; every segment meets setup (worst +1.501 ns); no timing exception on any bus path. With the fences on (run 023, release 1.1's flow), every planned length holds, but its ECO stops | runs 029, 023 |
